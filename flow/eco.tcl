@@ -54,11 +54,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Clock nets keep the trunk layers of the global route stage, or the incremental route
-# leaves them open (38 clock nets in the first ECO).
 remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
-global_route -start_incremental
 
 # Clock buffers over the fanout limit
 # A gated branch's root buffer can come out of the tree builder with 16 leaf buffers, twice
@@ -103,7 +99,54 @@ foreach net [sta::find_all_clk_nets] {
   incr clock_split
 }
 puts "eco: $clock_split clock buffers split"
+
+# Registers on trunk nets
+# The tree builder can hang a register on a net that also feeds leaf buffers. Behind some
+# 190 fF of trunk wire its clock pin slews at 220 ps at the typical corner, against 150 ps.
+# Such a register gets a small buffer of its own beside it.
+set clock_isolated 0
+set isolation_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach net [sta::find_all_clk_nets] {
+  set buffer_sinks 0
+  set register_sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      incr buffer_sinks
+    } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} {
+      lappend register_sinks $iterm
+    }
+  }
+  if {$buffer_sinks == 0} {
+    continue
+  }
+  foreach iterm $register_sinks {
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $isolation_master "[$inst getName]_clock_isolation"]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block "[$net getName]_isolation_[incr clock_isolated]"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm X] connect $buffer_net
+  }
+}
+puts "eco: $clock_isolated registers taken off trunk nets"
 global_connect
+
+# Nets that the repair changes get placement estimates
+# Without a parasitics source the resizer times a new or changed net with no wire at all
+# (EST-0027), so the first ECO put sg13g2_buf_1 on nets of 200 fF and more. The estimate
+# comes after the edits above, or the repair refuses the changed nets (EST-0104), and the
+# extracted parasitics then replace it on every net left as routed.
+estimate_parasitics -placement
+read_routed_parasitics
 
 # Port buffers
 # Every port gets a buffer of its own, so that the top sees one known pin load and driver.
@@ -111,7 +154,7 @@ buffer_ports -inputs -outputs
 
 # Repair
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03
 # Only new and resized cells move in legalisation, so the wires of the rest stay valid
@@ -156,9 +199,19 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
+# The incremental global route starts only now. Running while the resizer worked with
+# placement estimates, it stopped the repair (GRT-0703). A pin connected again marks each
+# changed net for it, and every other net keeps its guides and wires.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
+global_route -start_incremental
 dict for {name net} $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 puts "eco: [dict size $changed_nets] nets routed again"

@@ -1,23 +1,25 @@
-# Parasitics of the routed cmc_corr for the ECO stage, per corner
+# Parasitics of a routed cmc_corr database, per corner
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $thread_count
 
 read_timing_views slow
-read_db $build_dir/6_1_route.odb
+set input [expr {[info exists ::env(EXTRACT_INPUT)] ? $::env(EXTRACT_INPUT) : "6_1_route"}]
+set output_dir $build_dir/[expr {[info exists ::env(EXTRACT_DIR)] ? $::env(EXTRACT_DIR) : "eco"}]
+read_db $build_dir/$input.odb
 
 # The kit's extraction rules are nominal. The slow and fast corners take the capacitance 12%
 # above and below, as the final stage does.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
-file mkdir $build_dir/eco
-write_spef $build_dir/eco/nominal.spef
-set spef_file [open $build_dir/eco/nominal.spef]
+file mkdir $output_dir
+write_spef $output_dir/nominal.spef
+set spef_file [open $output_dir/nominal.spef]
 set nominal_spef [read $spef_file]
 close $spef_file
 foreach {corner scale} {slow 1.12 fast 0.88} {
   regsub {\*C_UNIT 1 PF} $nominal_spef "*C_UNIT $scale PF" corner_spef
-  set spef_file [open $build_dir/eco/$corner.spef w]
+  set spef_file [open $output_dir/$corner.spef w]
   puts -nonewline $spef_file $corner_spef
   close $spef_file
 }

@@ -49,6 +49,10 @@ recorded here. The sign-off command's own checks are not in this list.
    * - ``flow/gds.py``
      - a DEF without routes, and the merge with the technology LEF left out
      - exit 1, 329,301 signal vias missing in the second case
+   * - ``scripts/open_nets.py``
+     - the extracted parasitics of run L, whose ECO left clock trunks open
+     - "38 of 47675 nets open", exit 1, the same 38 nets that sign-off's
+       parasitics check lists
    * - partition bench
      - a corrupted case file, a missing case file, RTL mutants
      - BENCH FAIL in each case

@@ -6,7 +6,11 @@ set_thread_count $thread_count
 
 define_corners slow fast
 read_timing_views {slow fast}
-read_db $build_dir/6_1_route.odb
+# Two rounds: the first on the detailed route, the second on the first's result, each
+# with parasitics extracted from its input
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+lassign [dict get {1 {6_1_route 6_2_eco eco} 2 {6_3_opens 6_4_eco eco2}} $eco_round] eco_input eco_output parasitics_dir
+read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -18,7 +22,7 @@ set_wire_estimates
 # router's patches in the wires, which the detailed router then refuses (DRT-1010).
 proc read_routed_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/eco/$corner.spef
+    read_spef -corner $corner $::build_dir/$::parasitics_dir/$corner.spef
   }
 }
 
@@ -27,7 +31,7 @@ read_routed_parasitics
 read_constraints
 read_routed_parasitics
 
-utl::teeFileBegin $report_dir/6_2_eco_before.rpt
+utl::teeFileBegin $report_dir/${eco_output}_before.rpt
 report_tns
 report_wns
 report_worst_slack -max
@@ -150,7 +154,34 @@ read_routed_parasitics
 
 # Port buffers
 # Every port gets a buffer of its own, so that the top sees one known pin load and driver.
-buffer_ports -inputs -outputs
+if {$eco_round == 1} {
+  buffer_ports -inputs -outputs
+}
+
+# Slow clock-gate enables and SRAM inputs
+# A clock gate's setup time grows with the slew at its GATE pin, and the knot gates' enables
+# come last of all paths. An SRAM input over 0.5 ns breaks the macro's own limit of 0.595 ns:
+# the hold delay cells in front of the LUT banks' data pins drive 0.14 pF with 1.2 ns.
+# repair_design leaves both, so each such pin gets a buffer of its own, placed at the
+# driver so that the driver sees a short wire and the buffer drives the long one.
+set pin_buffers 0
+foreach {pattern limit} {*/u_cell/GATE 0.3 */u_macro/A_* 0.5} {
+  foreach pin [get_pins -hierarchical $pattern] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name pin_buffer_[incr pin_buffers]
+  }
+}
+puts "eco: $pin_buffers buffers at clock-gate enables and SRAM inputs"
 
 # Repair
 repair_design
@@ -217,11 +248,25 @@ dict for {name net} $changed_nets {
 puts "eco: [dict size $changed_nets] nets routed again"
 global_route -end_incremental
 
+# Clock trunks routed anew
+# A detailed route that reads a trunk's wires from the database can drop a long Metal5
+# segment and still report no violation (38 clock nets on runs K, L and M, and 21 again
+# after one net was routed on its own). Every net with a non-default rule loses its wires,
+# keeps its guides and is routed again within this session.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_nets
+  }
+}
+puts "eco: $trunk_nets clock trunk nets routed anew"
+
 # Detailed routing, antennas and fill
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set route_args [list -output_drc $report_dir/6_2_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $report_dir/${eco_output}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
@@ -236,13 +281,13 @@ global_connect
 check_supply_pins
 
 set violations [drt::detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $report_dir/6_2_eco_antennas.rpt]
+set antenna_violations [check_antennas -report_file $report_dir/${eco_output}_antennas.rpt]
 puts "eco: $violations routing violations, $antenna_violations antenna violations"
 if {$violations > 0} {
-  utl::error FLW 50 "$violations routing violations remain, see $report_dir/6_2_eco_drc.rpt"
+  utl::error FLW 50 "$violations routing violations remain, see $report_dir/${eco_output}_drc.rpt"
 }
 if {$antenna_violations > 0} {
-  utl::error FLW 51 "$antenna_violations antenna violations remain, see $report_dir/6_2_eco_antennas.rpt"
+  utl::error FLW 51 "$antenna_violations antenna violations remain, see $report_dir/${eco_output}_antennas.rpt"
 }
 
-write_db $build_dir/6_2_eco.odb
+write_db $build_dir/$eco_output.odb

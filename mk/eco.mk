@@ -1,25 +1,54 @@
-# Repair of the routed partition on extracted parasitics
+# Repair of the routed partition on extracted parasitics, in two rounds. After each round,
+# the nets that extraction finds open are routed again until none is left.
+
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON)
+OPENS_INPUTS = flow/extract.tcl flow/reroute_opens.tcl scripts/open_nets.py $(COMMON)
+OPENS_PASSES := 4
+
+# Open nets of stage $(1), routed again into stage $(2). The last extraction, in folder $(3),
+# serves the next ECO round.
+define route_opens
+	cp $(CORR)/$(1).odb $(CORR)/$(2)_work.odb
+	for pass in $$(seq $(OPENS_PASSES)); do \
+	  $(OPENROAD_ENV) EXTRACT_INPUT=$(2)_work EXTRACT_DIR=$(3) $(OPENROAD) flow/extract.tcl > $(CORR)/logs/$(2)_extract_$$pass.log 2>&1; \
+	  if python3 scripts/open_nets.py $(CORR)/$(3)/nominal.spef --list $(CORR)/$(3)/open_nets.txt --fail \
+	      | tee $(CORR)/logs/$(2)_check_$$pass.log | tail -1; then \
+	    mv $(CORR)/$(2)_work.odb $(CORR)/$(2).odb; \
+	    exit 0; \
+	  fi; \
+	  $(OPENROAD_ENV) OPENS_INPUT=$(2)_work OPENS_OUTPUT=$(2)_work OPENS_LIST=$(3)/open_nets.txt \
+	    $(OPENROAD) flow/reroute_opens.tcl > $(CORR)/logs/$(2)_reroute_$$pass.log 2>&1; \
+	done; \
+	echo "open nets remain after $(OPENS_PASSES) passes, see $(CORR)/$(3)/open_nets.txt"; \
+	exit 1
+endef
 
 $(CORR)/6_2_eco.digest: $(CORR)/6_1_route.odb FORCE
-	$(call digest,$< flow/extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON))
+	$(call digest,$< $(ECO_INPUTS))
 
 $(CORR)/6_2_eco.odb: $(CORR)/6_2_eco.digest
 	$(OPENROAD_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(CORR)/logs/6_2_extract.log
-	$(OPENROAD_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORR)/logs/6_2_eco.log
+	$(OPENROAD_ENV) ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORR)/logs/6_2_eco.log
 
-eco: $(CORR)/6_2_eco.odb
-
-# Open nets after the ECO, found by extraction, routed again, then none may be left
 $(CORR)/6_3_opens.digest: $(CORR)/6_2_eco.odb FORCE
-	$(call digest,$< flow/extract.tcl flow/reroute_opens.tcl scripts/open_nets.py $(COMMON))
+	$(call digest,$< $(OPENS_INPUTS))
 
 $(CORR)/6_3_opens.odb: $(CORR)/6_3_opens.digest
-	$(OPENROAD_ENV) EXTRACT_INPUT=6_2_eco EXTRACT_DIR=opens $(OPENROAD) flow/extract.tcl 2>&1 | tee $(CORR)/logs/6_3_extract.log
-	python3 scripts/open_nets.py $(CORR)/opens/nominal.spef --list $(CORR)/opens/open_nets.txt | tee $(CORR)/logs/6_3_opens_before.log
-	$(OPENROAD_ENV) $(OPENROAD) flow/reroute_opens.tcl 2>&1 | tee $(CORR)/logs/6_3_opens.log
-	$(OPENROAD_ENV) EXTRACT_INPUT=6_3_opens EXTRACT_DIR=opens_after $(OPENROAD) flow/extract.tcl 2>&1 | tee $(CORR)/logs/6_3_extract_after.log
-	python3 scripts/open_nets.py $(CORR)/opens_after/nominal.spef --fail | tee $(CORR)/logs/6_3_opens_after.log
+	$(call route_opens,6_2_eco,6_3_opens,eco2)
 
-opens: $(CORR)/6_3_opens.odb
+# The second round reads the parasitics of the first round's last check
+$(CORR)/6_4_eco.digest: $(CORR)/6_3_opens.odb FORCE
+	$(call digest,$< $(ECO_INPUTS))
 
-.PHONY: eco opens
+$(CORR)/6_4_eco.odb: $(CORR)/6_4_eco.digest
+	$(OPENROAD_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORR)/logs/6_4_eco.log
+
+$(CORR)/6_5_opens.digest: $(CORR)/6_4_eco.odb FORCE
+	$(call digest,$< $(OPENS_INPUTS))
+
+$(CORR)/6_5_opens.odb: $(CORR)/6_5_opens.digest
+	$(call route_opens,6_4_eco,6_5_opens,opens2)
+
+eco: $(CORR)/6_5_opens.odb
+
+.PHONY: eco

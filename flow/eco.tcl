@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] signoff_libs.tcl]
+source [file join [file dirname [info script]] route_again.tcl]
 set_thread_count $thread_count
 
 define_corners slow fast
@@ -248,46 +249,7 @@ dict for {name net} $changed_nets {
 puts "eco: [dict size $changed_nets] nets routed again"
 global_route -end_incremental
 
-# Clock trunks routed anew
-# A detailed route that reads a trunk's wires from the database can drop a long Metal5
-# segment and still report no violation (38 clock nets on runs K, L and M, and 21 again
-# after one net was routed on its own). Every net with a non-default rule loses its wires,
-# keeps its guides and is routed again within this session.
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr trunk_nets
-  }
-}
-puts "eco: $trunk_nets clock trunk nets routed anew"
-
-# Detailed routing, antennas and fill
-set diode_cell sg13g2_antennanp
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set route_args [list -output_drc $report_dir/${eco_output}_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  incr antenna_rounds
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 20
-  check_placement -verbose
-  detailed_route {*}$route_args
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supply_pins
-
-set violations [drt::detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $report_dir/${eco_output}_antennas.rpt]
-puts "eco: $violations routing violations, $antenna_violations antenna violations"
-if {$violations > 0} {
-  utl::error FLW 50 "$violations routing violations remain, see $report_dir/${eco_output}_drc.rpt"
-}
-if {$antenna_violations > 0} {
-  utl::error FLW 51 "$antenna_violations antenna violations remain, see $report_dir/${eco_output}_antennas.rpt"
-}
+route_trunks_anew
+route_and_fill $eco_output
 
 write_db $build_dir/$eco_output.odb

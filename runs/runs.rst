@@ -130,6 +130,26 @@ macros.
      - see sign-off excerpt
      -
      - :doc:`route_eco_k`
+   * - M
+     - routed, ECO round 1 on run J's route
+     - -0.36 (extracted)
+     - -14.8
+     - +0.23 slow
+     - 0
+     - 0 (router), 38 open clock nets
+     - 37,102 synthesised
+     -
+     - :doc:`route_eco_m`
+   * - N
+     - run M, open nets routed, ECO round 2, GDS, views
+     - -0.14 (extracted)
+     - -0.35
+     - +0.23 slow, +0.07 fast
+     - 0
+     - 0 (router), no open net
+     - see sign-off excerpt
+     -
+     - :doc:`route_eco_m`, ``signoff_corr_n.txt``
 
 Surviving mutants
 -----------------

@@ -232,19 +232,12 @@ foreach net [$block getNets] {
   }
 }
 # The incremental global route starts only now. Running while the resizer worked with
-# placement estimates, it stopped the repair (GRT-0703). A pin connected again marks each
-# changed net for it, and every other net keeps its guides and wires.
+# placement estimates, it stopped the repair (GRT-0703). Each changed net is made again for
+# it, and every other net keeps its guides and wires.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
 global_route -start_incremental
 dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  make_net_again $net
 }
 puts "eco: [dict size $changed_nets] nets routed again"
 global_route -end_incremental

@@ -6,13 +6,29 @@ read_timing_views slow
 set input [expr {[info exists ::env(EXTRACT_INPUT)] ? $::env(EXTRACT_INPUT) : "6_1_route"}]
 set output_dir $build_dir/[expr {[info exists ::env(EXTRACT_DIR)] ? $::env(EXTRACT_DIR) : "eco"}]
 read_db $build_dir/$input.odb
+file mkdir $output_dir
+
+# Unrouted nets
+# Extraction writes no parasitics for a net without wires, so such nets are listed apart.
+set unrouted_file [open $output_dir/unrouted_nets.txt w]
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts $unrouted_file [$net getName]
+    incr unrouted
+  }
+}
+close $unrouted_file
+puts "extract: $unrouted signal nets without wires"
 
 # The kit's extraction rules are nominal. The slow and fast corners take the capacitance 12%
 # above and below, as the final stage does.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
-file mkdir $output_dir
 write_spef $output_dir/nominal.spef
 set spef_file [open $output_dir/nominal.spef]
 set nominal_spef [read $spef_file]

@@ -10,8 +10,7 @@ set block [ord::get_db_block]
 
 # Open nets
 # The ECO's detailed route can leave a long clock trunk with a gap (38 nets on runs K, L and
-# M) while it reports no violation, and routing those again can open another one. Each such net loses its wires, and a driver pin that is
-# connected again marks it for the incremental global route, which gives it fresh guides.
+# M) while it reports no violation, and routing those again can open another one.
 set list_file [open $build_dir/$::env(OPENS_LIST)]
 set names [split [string trim [read $list_file]] "\n"]
 close $list_file
@@ -39,14 +38,7 @@ if {[llength $open_nets] > 0} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
   global_route -start_incremental
   foreach net $open_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      $driver disconnect
-      $driver connect $net
-    }
+    make_net_again $net
   }
   global_route -end_incremental
 

@@ -1,5 +1,36 @@
 # Routing after an ECO or an open-net pass, shared by flow/eco.tcl and flow/reroute_opens.tcl
 
+# Net made again within the incremental global route
+# A net that an ECO created before the incremental route started is unknown to it, and a pin
+# connected again gave such a net no guides (399 nets without wires after run N's second
+# round). Destroyed and created again while the route runs, the net gets guides.
+proc make_net_again {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set sig_type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $sig_type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+}
+
 # Clock trunks routed anew
 # A detailed route that reads a trunk's wires from the database can drop a long Metal5
 # segment and still report no violation (38 clock nets on runs K, L and M, and 21 again

@@ -11,7 +11,7 @@ define route_opens
 	cp $(CORR)/$(1).odb $(CORR)/$(2)_work.odb
 	for pass in $$(seq $(OPENS_PASSES)); do \
 	  $(OPENROAD_ENV) EXTRACT_INPUT=$(2)_work EXTRACT_DIR=$(3) $(OPENROAD) flow/extract.tcl > $(CORR)/logs/$(2)_extract_$$pass.log 2>&1; \
-	  if python3 scripts/open_nets.py $(CORR)/$(3)/nominal.spef --list $(CORR)/$(3)/open_nets.txt --fail \
+	  if python3 scripts/open_nets.py $(CORR)/$(3)/nominal.spef --unrouted $(CORR)/$(3)/unrouted_nets.txt --list $(CORR)/$(3)/open_nets.txt --fail \
 	      | tee $(CORR)/logs/$(2)_check_$$pass.log | tail -1; then \
 	    mv $(CORR)/$(2)_work.odb $(CORR)/$(2).odb; \
 	    exit 0; \

@@ -115,3 +115,23 @@ The trunk rule (``scripts/check_clock_rule.py`` on run N) now fails on 134 of
 647 trunk nets, against 23 on run J: 19 carry Metal4 in the LUT band, and the
 rest carry short Metal2 or Metal3 pieces away from a pin, which the trunks took
 when they were routed again among the finished signal wires.
+
+Sign-off of run N
+-----------------
+
+The whole run (``runs/signoff_corr_n.txt``) passes DRC, antennas, clocks,
+electrical, gatesim, equivalence, power and IR among 20 checks. Setup misses by
+-0.14 ns on the seven paths above, and the ``rtl`` check fails on the register
+naming of ``u_curves`` as before. Routing, parasitics and LVS find 399 signal
+nets without any wire, for example the port net from ``reg_valid`` to its input
+buffer and the nets of the buffers at clock-gate enables. The ECO had created
+them before the incremental global route started, and a pin connected again did
+not make that route give them guides, so the detailed route never saw them.
+Extraction writes nothing for a net without wires, so ``scripts/open_nets.py``
+did not count them either.
+
+Both gaps are closed in the flow after run N: ``flow/extract.tcl`` lists the nets
+without wires, ``scripts/open_nets.py`` counts them as open, and the ECO and the
+open-net stage destroy and create each such net again while the incremental
+route runs. Run P applies this to run N's second round. It was still running at
+this landing, so it is not verified.

@@ -146,7 +146,7 @@ macros.
      - -0.35
      - +0.23 slow, +0.07 fast
      - 0
-     - 0 (router), no open net
+     - 0 (router), DRC clean; 399 nets without wires
      - see sign-off excerpt
      -
      - :doc:`route_eco_m`, ``signoff_corr_n.txt``

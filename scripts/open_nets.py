@@ -55,14 +55,21 @@ def open_nets(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('spef')
-    parser.add_argument('--list', help='file for the open nets, one a line')
+    parser.add_argument('--unrouted', required=True,
+                        help='nets without wires, one a line, which the SPEF leaves out')
+    parser.add_argument('--list', help='file for the open and unrouted nets, one a line')
     parser.add_argument('--fail', action='store_true', help='exit 1 if any net is open')
     args = parser.parse_args()
 
     net_count, found = open_nets(args.spef)
     for net, pins, groups, example in found:
         print(f'open {net}: {pins} pins in {groups} parts, for example {example}')
-    print(f'{len(found)} of {net_count} nets open in {args.spef}')
+    with open(args.unrouted) as unrouted_file:
+        unrouted = [line.strip() for line in unrouted_file if line.strip()]
+    for net in unrouted:
+        print(f'unrouted {net}')
+        found.append((net, 0, 0, ''))
+    print(f'{len(found) - len(unrouted)} of {net_count} nets open in {args.spef}, {len(unrouted)} nets without wires')
     if args.list:
         with open(args.list, 'w') as out:
             out.writelines(net + '\n' for net, *_ in found)

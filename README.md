@@ -12,7 +12,7 @@ through. The core clock is 137.5 MHz.
 
 ![cmc_corr after routing](runs/cmc_corr_final.png)
 
-`cmc_corr` after routing and the ECO (run K): the statistics SRAM in the
+`cmc_corr` after routing and two ECO rounds (run N): the statistics SRAM in the
 north-west corner, the four LUT banks in two rows facing a central band, video in
 at the north edge and out at the south edge, Metal5 and TopMetal1 straps over
 the whole block.
@@ -20,33 +20,38 @@ the whole block.
 ## Status
 
 The design is **not signed off**. The partition reaches GDS, hand-off views and a
-whole `signoff run`; the top reaches its floorplan, placement and clock tree in a
-trial on an early abstract of the partition, and has no layout of its own in the
-flow yet.
+whole `signoff run` (run N). The top's layout is in the flow through its clock
+tree and global route and was in detailed routing at this landing; it has no
+final database, GDS or sign-off run yet.
 
-Layout figures come from run K in `runs/runs.rst`, built by the flow as of commit
-`ed9abed` from the partition RTL of this landing. The partition's sign-off figures
-come from a whole `signoff run signoff/cmc_corr.toml` on run K
-(`runs/signoff_corr_k.txt`). Bench, coverage and mutant figures come from commit
-`4fbe9c7`.
+Partition figures come from run N in `runs/runs.rst` and its whole
+`signoff run signoff/cmc_corr.toml` (`runs/signoff_corr_n.txt`, figures recorded
+in `runs/signoff.csv`). Run N is run J's detailed route (flow of commit
+`ed9abed`), ECO round 1 with the flow of commit `b556e7a`, and the open-net
+stage, ECO round 2, final database, GDS and views with the flow of commit
+`009ef0a`. Later commits change the ECO stages (below) and have not produced a
+finished layout. Bench, coverage and mutant figures come from commit `4fbe9c7`
+and run N's sign-off.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup WNS -1.45 ns, TNS -73 ns, 193 endpoints, missed | sign-off, run K |
-| same, fresh | 7.272 ns | WNS -1.10 ns, missed | sign-off, run K |
-| hold at the fast corner, aged and fresh | met | met in every mode and corner | sign-off, run K |
+| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup WNS -0.14 ns, TNS -0.35 ns, 7 endpoints, missed | sign-off, run N |
+| same, fresh | 7.272 ns | met | sign-off, run N |
+| hold at the fast corner, aged and fresh | met | met in every mode and corner, worst +0.068 ns | sign-off, run N |
 | pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, workload run |
 | four solves within one 1080i field blanking | 89,629 cycles | 23,373 | top bench, workload run |
 | partition utilisation, outline | 52%, 1.5:1 wide | 52.0% at placement, die 1752.0 x 1168.0 um (1.500:1) | run H, `check_floorplan` |
-| partition cells | planned 38,000 | 37,102 synthesised, cell area 832,460 um2 | sign-off `size` passes |
+| partition cells | planned 38,000 | 37,102 synthesised, cell area 836,954 um2 after layout | sign-off `size`, run N |
 | top cells, partitions as black boxes | planned 26,000 | 21,421 | `make top-synth` |
-| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 1.44 to 2.00 ns | run K, extracted |
-| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.56 ns extracted (0.41 ns at global route), missed | runs J and K |
-| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | one pin at 221 ps at typical, missed | sign-off `clocks` |
-| static IR drop, partition | 2% | 0.08% (ideal supplies at the TopMetal1 pins) | sign-off `ir`, run K |
-| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 23 of 617 nets carry Metal4 in the band, missed | run J, `scripts/check_clock_rule.py` |
-| routing, antennas | clean | antennas clean; 38 clock nets left open by the ECO and 669 spacing and area markers on clock nets, missed | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | DRC: 932 Metal4 and Metal5 markers at the rerouted clock nets; LVS: the same 38 opens; missed (run I's layout without the ECO passed both) | sign-off, run K |
+| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 1.675 to 2.203 ns | run N, flow's extraction |
+| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.53 ns, missed | run N |
+| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | met | sign-off `clocks`, run N |
+| SRAM input transition | 0.595 ns | met | sign-off `electrical`, run N |
+| static IR drop, partition | 2% | passes (0.08% on run K, ideal supplies at the TopMetal1 pins) | sign-off `ir` |
+| power, partition | none | 49.96 mW | sign-off `power`, run N |
+| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 134 of 647 nets fail, missed | run N, `scripts/check_clock_rule.py` |
+| routing, LVS, parasitics | clean | 399 nets without wires, missed | sign-off, run N |
+| DRC, antennas | clean | clean | sign-off, run N |
 | port budgets, flat skew and insertion over both levels | met | not run on final data | needs the top's layout |
 | top IR drop | 1% | not run | needs the top's layout |
 
@@ -54,42 +59,45 @@ What is closed:
 
 - the specification, the interface contract and the review tables, including the
   six cases of the second review (S1 to S6 in `doc/design_review.rst`)
-- the RTL of both levels at full size, frozen with this landing: the host lock
+- the RTL of both levels at full size, frozen (`doc/spec.rst`): the host lock
   (`HOST_LOCK`, 0x4007) and the outcome-unknown ring response are its last changes
 - benches of both levels: partition 12 runs, top 9 runs, all passing; coverage
   of lines and branches at least 97.5% on both levels; mutants 30 of 30 and 18 of
   20 (partition), 29 of 30 and 18 of 20 (top)
 - the partition's flow from synthesis to GDS and views: floorplan, grid, scan,
   placement, clock tree with the gated branches balanced, global route with
-  repair, detailed route, antennas, fill, an ECO stage on extracted parasitics,
-  extraction per corner, GDS merge, LEF and one Liberty per corner
-- on run K, sign-off passes design, size, structure, bench, coverage, mutants,
-  gatesim, crossings, equivalence, placement, macros, grid, antenna, power, IR,
-  corners, sdc, constrained and exceptions
+  repair, detailed route, antennas, fill, two ECO rounds on extracted parasitics
+  with an open-net stage after each, extraction per corner, GDS merge, LEF and
+  one Liberty per corner
+- on run N, sign-off passes design, size, structure, bench, coverage, mutants,
+  gatesim, crossings, equivalence, placement, macros, grid, antenna, DRC, power,
+  IR, corners, clocks, electrical, sdc, constrained and exceptions
 - own scripts: `scripts/four_state_sim.py` (passes on the RTL, also in CI),
   `scripts/flat_timing.py`, `scripts/check_top_floorplan.py`,
   `scripts/scan_shift_sim.py`, `scripts/check_clock_rule.py`,
-  `scripts/check_floorplan.py`, each seen failing on a bad input
-  (`runs/own_checks.rst`)
+  `scripts/check_floorplan.py`, `scripts/open_nets.py`, each seen failing on a
+  bad input (`runs/own_checks.rst`)
 
 What is open, with the rows of `signoff/pending`:
 
-- partition setup at the slow corner (-1.45 ns): the ECO timed its new nets with
-  a wire estimate about half of extraction and used `sg13g2_buf_1` on long nets
-  (`runs/route_eco_k.rst` gives the fix)
-- 38 clock nets are open and 932 Metal4 and Metal5 markers lie at clock nets,
-  which fail routing, parasitics, DRC and LVS on run K (run I's layout, routed
-  without the ECO stage, passed all four). A second ECO that locks unchanged
-  cells and keeps the clock layers (run L, committed in `flow/eco.tcl`) routed
-  with 0 router violations but leaves the same 38 nets open in sign-off's
-  `parasitics` check, so the cause lies in a step that both share (the clock
-  buffer split, or run J's clock tree changes); not yet diagnosed
-- the `rtl` check finds 27 registers of `u_curves` whose next state differs from
-  the RTL, not yet diagnosed (gatesim passes on the same netlist), and
-  `runs/signoff.csv` has no recorded figures yet
-- SRAM data-pin slew at the slow corner (58 pins, worst 1.32 ns against 0.595 ns)
-- the partition's clock skew and the Metal5-only trunk over the LUT band
-- the top's layout, its sign-off, flat timing on final data and the top's IR drop
+- partition setup at the slow corner, -0.14 ns on 7 paths from the `reg_valid`
+  port (3.6 ns input budget) to `u_regs`; a third ECO round was not run
+- 399 signal nets without wires on run N, which fail routing, parasitics and LVS.
+  Nets that the ECO created before the incremental global route started got no
+  guides. The ECO and the open-net stage now make every changed net again within
+  the incremental route, and `flow/extract.tcl` lists nets without wires, which
+  `scripts/open_nets.py` counts as open (it missed them on run N). This fix
+  (run P, from run N's second round) was still running at this landing and is
+  not verified
+- the `rtl` check pairs the registers of three `u_curves` arrays wrongly, because
+  synthesis names each per-channel array as one register (`p5_one[0]` holds all
+  18 bits); the naming is to be fixed with the next netlist, and gatesim passes
+- the partition's clock skew (0.53 ns) and the trunk rule (134 of 647 nets)
+- the top's detailed route, final database, GDS, sign-off, flat timing on final
+  data and the top's IR drop; the top's layout scripts in `flow/top_*.tcl` and
+  `mk/top.mk` reach global route with 0 overflow, setup +0.09 ns and hold
+  +0.05 ns, and its detailed route was converging (483 markers after four
+  passes) at this landing
 - known weaknesses: the benches take about 45 s under `signoff` against the 40 s
   aim (the Verilator build takes most of it); the top bench's port-sharing tie is
   found at one measured offset and moves if the crossing's timing changes; the
@@ -113,7 +121,9 @@ simulation. It prints one line a step and a closing count.
 
 Stages of the partition, each redone when the content of its inputs changes:
 `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`,
-`route`, `eco`, `final`, `gds`, `views`. `make signoff` rebuilds every level to
+`route`, `eco` (two ECO rounds, each followed by the open-net stage), `final`,
+`gds`, `views`; the top's are `top-floorplan`, `top-place`, `top-cts`,
+`top-global-route`, `top-route`, `top-final`, `top-gds`. `make signoff` rebuilds every level to
 GDS and runs sign-off on both and the own checks; `make check-own` runs the own
 checks on the results that exist. `build/` holds every result and is never
 committed.

@@ -92,9 +92,10 @@ set_max_delay 3.6 -ignore_clock_latency -to [get_pins {u_corr*/rst_n}]
 # Asynchronous reset input, bounded by the set_max_delay above
 set_false_path -hold -from [get_ports rst_n]
 # The partitions' views turn their reset bound into a setup check on rst_n, which check_setup calls
-# unconstrained while the pin has no clock. A zero input delay gives it one, and the bound above
-# still decides.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# unconstrained while the pin has no clock. A zero input delay gives it one. It has no reference
+# pin, because an input delay at the registers' mean arrival adds that latency (3.6 ns after the
+# tree) to the path, which -ignore_clock_latency leaves in, and the bound above then has no room.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 
 # Ring reset
 # ring_rst_n is asynchronous and reaches only the ring's reset synchroniser here. Bound it to

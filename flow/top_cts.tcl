@@ -1,5 +1,6 @@
 # Clock trees of cmc_top, then repair at both corners
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] top_clock.tcl]
 set_thread_count $thread_count
 
 read_db $build_dir/3_place.odb
@@ -35,10 +36,9 @@ proc join_fences {} {
 
 # Sinks off the tree
 # The builder balances hardened blocks against registers only through a long chain of delay
-# buffers at the root (partition pins at 2.5 ns, registers at 3.4 to 4.7 ns), and its H-tree
-# reaches the video registers on the die's edges 0.5 to 0.8 ns after the spine's. So we build the
-# register tree without them, and give the partition pins and each video fence a branch of its
-# own from the spine centre.
+# buffers at the root, and its H-tree reaches the video registers on the die's edges 0.5 to 0.8 ns
+# after the spine's. So we build the register tree without them, and give the partition pins, each
+# video fence and the lockup latches of each partition a branch of their own.
 set clock_net [[$block findBTerm clk] getNet]
 set partition_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -63,9 +63,35 @@ foreach region [$block getRegions] {
   dict set video_groups [$region getName] $sinks
 }
 
+# Lockup latches
+# Each latch stands beside the scan_in pin of the partition that it feeds and is clocked from that
+# partition's side, about as early as its clk pin. The element before it then launches after the
+# latch has closed, so the latch needs no hold buffers, and its data leaves on the falling edge,
+# half a period ahead of the partition's registers. On the register tree the latches came 1.1 ns
+# after the flops that feed them (hold -1.04 ns).
+set lockup_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
+    continue
+  }
+  set partition ""
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set partition [[$iterm getInst] getName]
+    }
+  }
+  if {$partition eq ""} {
+    utl::error FLW 70 "lockup latch [$inst getName] feeds no partition"
+  }
+  set gate [$inst findITerm GATE_N]
+  $gate disconnect
+  dict lappend lockup_groups $partition $gate
+}
+puts "cts: [llength [concat {*}[dict values $lockup_groups]]] lockup latches on [dict size $lockup_groups] partition branches"
+
 # Register trees of clk and ring_clk
 # Leaves hold 8 sinks at most under the kit's fanout limit, and repeaters every 300 um carry the
-# trunk from the north edge to the spine and out to its ends.
+# trunk out to the spine's ends.
 set cts_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
   -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load}
@@ -74,38 +100,24 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Branch start
-# TritonCTS gives the registers and the clock gates separate trees, each balanced against the
-# other by delay buffers near the port, so no buffer of its trunk carries both. The branches start
-# beside the clk port, at the north end of the channel, and run down the channel.
+# Root, trunk and hub
+# The port's net holds only a buffer beside the pin. From there a trunk runs down the channel to
+# the spine centre, where a hub drives the builder's trees, the lockup branches and the lines to
+# the splits north and south of the spine. The partition pins then lie 777 um from the hub on
+# either side, so that the four pins meet without delay buffers.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set channel_x 0
 foreach iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
   set channel_x [expr {round($channel_x + $x / [llength $partition_pins])}]
 }
-set start_y [expr {[[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] yMin] - 30000}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set hub_y [[$block getCoreArea] yCenter]
+set port_y [expr {[[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] yMin] - 30000}]
 
-# The port's own net then holds only a root buffer beside the pin, which drives the builder's two
-# trees and every branch. Without it the outside driver sees all of them (0.3 to 0.9 ns at the pin).
-set root [odb::dbInst_create $block $buffer_master clk_root]
-$root setLocation $channel_x $start_y
-$root setPlacementStatus PLACED
-set hook_net [odb::dbNet_create $block clk_root]
-$hook_net setSigType CLOCK
-foreach iterm [$clock_net getITerms] {
-  $iterm disconnect
-  $iterm connect $hook_net
-}
-[$root findITerm A] connect $clock_net
-[$root findITerm X] connect $hook_net
-
-# The fanout limit of 8 allows the root only the two trees and two buffers, one for the branches
-# that stay north of the spine and one for those that go south of it
-proc clock_split {name source y} {
-  global block buffer_master channel_x
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  $buffer setLocation $channel_x $y
+proc clock_buffer {name source x y} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
   set net [odb::dbNet_create $block $name]
@@ -113,14 +125,188 @@ proc clock_split {name source y} {
   [$buffer findITerm X] connect $net
   return $net
 }
-set split_nets [dict create \
-  north [clock_split clk_split_north $hook_net [expr {$start_y - 10000}]] \
-  south [clock_split clk_split_south $hook_net [expr {$start_y - 20000}]]]
 
-# Branch from the port to a group of sinks: sg13g2_buf_16 about every 300 um down the channel and
-# then along the edge, the first one at the port. Returns the last net.
-proc clock_branch {name sinks} {
-  global block buffer_master channel_x start_y split_nets
+# Buffers at most 300 um apart along a path of corner points, the first at its start.
+# Returns the last net.
+proc clock_line {name source points} {
+  set legs {}
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {max(1, int(ceil($length / 300000.0)))}]
+  set net $source
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * ($i - 1) / double($count)}]
+    lassign [lindex $points 0] x y
+    foreach leg $legs {
+      lassign $leg from to size
+      if {$along <= $size} {
+        set share [expr {$size > 0 ? $along / $size : 0.0}]
+        set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}]
+        set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]
+        break
+      }
+      set along [expr {$along - $size}]
+    }
+    set net [clock_buffer "${name}_$i" $net $x $y]
+  }
+  return $net
+}
+
+set tree_roots [$clock_net getITerms]
+set trunk_net [clock_line clk_trunk $clock_net [list [list $channel_x $port_y] [list $channel_x $hub_y]]]
+set hub_net [clock_buffer clk_hub $trunk_net $channel_x $hub_y]
+set register_net [clock_buffer clk_registers $hub_net $channel_x $hub_y]
+foreach iterm $tree_roots {
+  $iterm disconnect
+  $iterm connect $register_net
+}
+
+# Delay chain of the builder
+# The builder balances its tree of ungated registers against the tree of clock gates from the
+# port, with a chain of delay buffers at the ungated root whose first buffer stands by the port.
+# Fed from the hub, that buffer's wire ran to the north edge and back, and the ungated registers
+# came 0.4 ns after the gated ones. The chain moves to the hub, and buffers leave it from its end
+# while the ungated mean stays above the gated one.
+proc gated_sink {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_} $master]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# The delay buffer nearest the sinks on the clock path of a pin
+proc last_delay {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    if {[regexp {^delaybuf_[0-9]+_clk$} [[$driver getInst] getName]]} {
+      return [$driver getInst]
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc tree_groups {} {
+  set sums {0 0 0 0}
+  set example ""
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [string match scan_lockup_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set gated [gated_sink $iterm]
+    if {!$gated && $example eq "" && [last_delay $iterm] ne ""} {
+      set example $iterm
+    }
+    lset sums [expr {2 * $gated}] [expr {[lindex $sums [expr {2 * $gated}]] + [dict get $corners slow]}]
+    lset sums [expr {2 * $gated + 1}] [expr {[lindex $sums [expr {2 * $gated + 1}]] + 1}]
+  }
+  lassign $sums free_sum free_count gated_sum gated_count
+  return [list [expr {$free_sum / $free_count * 1e9}] [expr {$gated_sum / $gated_count * 1e9}] $example]
+}
+
+lassign [tree_groups] free_mean gated_mean example
+set delay [expr {$example eq "" ? "" : [last_delay $example]}]
+while {$delay ne ""} {
+  $delay setLocation $channel_x $hub_y
+  set delay [last_delay [$delay findITerm A]]
+}
+estimate_parasitics -placement
+set trimmed 0
+while {1} {
+  lassign [tree_groups] free_mean gated_mean example
+  set last [expr {$example eq "" ? "" : [last_delay $example]}]
+  if {$last eq "" || $free_mean < $gated_mean + 0.08} {
+    break
+  }
+  set master [$last getMaster]
+  set location [$last getLocation]
+  set input_net [[$last findITerm A] getNet]
+  set output_net [[$last findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $last} {
+      lappend loads $iterm
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+
+  # The first buffer of the chain also drives its long wire, and taking it out can overshoot.
+  # It goes back in, under a name of its own, when the registers would end further apart.
+  lassign [tree_groups] after_free after_gated example
+  if {$after_gated - $after_free > $free_mean - $gated_mean} {
+    set buffer [odb::dbInst_create $block $master clk_registers_delay_buffer]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set net [odb::dbNet_create $block clk_registers_delay]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    break
+  }
+  set free_mean $after_free
+  set gated_mean $after_gated
+  incr trimmed
+}
+puts [format "cts: ungated registers %.3f ns, gated %.3f ns, after %d delay buffers taken out" $free_mean $gated_mean $trimmed]
+
+set north_pins {}
+set south_pins {}
+set north_y 0
+set south_y 0
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  if {$y > $hub_y} {
+    lappend north_pins $iterm
+    set north_y [expr {$north_y + $y / 2}]
+  } else {
+    lappend south_pins $iterm
+    set south_y [expr {$south_y + $y / 2}]
+  }
+}
+
+# Splits
+# A line runs from the hub up the channel and one down it, each to the level of its side's
+# partition pins, where a split drives those pins and the video branches of that side. Only these
+# lines and the trunk from the port pass the channel's mouths at the spine. With every branch
+# starting at the hub, seven ran side by side through the south mouth and global routing
+# overflowed there (104).
+set split_nets [dict create \
+  north [clock_buffer clk_split_north [clock_line clk_north $hub_net [list [list $channel_x $hub_y] [list $channel_x $north_y]]] $channel_x $north_y] \
+  south [clock_buffer clk_split_south [clock_line clk_south $hub_net [list [list $channel_x $hub_y] [list $channel_x $south_y]]] $channel_x $south_y]]
+set split_y [dict create north $north_y south $south_y]
+
+# Branch from a split to a group of sinks, up or down the channel and then along the edge, or
+# from the hub along the spine and then up or down an outer margin
+proc clock_branch {name sinks {spine_first 0}} {
+  global block channel_x hub_y hub_net split_nets split_y
   set target_x 0
   set target_y 0
   foreach iterm $sinks {
@@ -128,52 +314,33 @@ proc clock_branch {name sinks} {
     set target_x [expr {$target_x + $x / [llength $sinks]}]
     set target_y [expr {$target_y + $y / [llength $sinks]}]
   }
-  set rise [expr {$target_y - $start_y}]
-  set run [expr {$target_x - $channel_x}]
-  set length [expr {abs($rise) + abs($run)}]
-  set count [expr {max(1, int(ceil($length / 300000.0)))}]
-  set net [dict get $split_nets [expr {$target_y > [[$block getCoreArea] yCenter] ? "north" : "south"}]]
-  for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {$length * ($i - 1) / double($count)}]
-    if {$along <= abs($rise)} {
-      set x $channel_x
-      set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
-    } else {
-      set x [expr {$channel_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
-      set y $target_y
-    }
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_$i"]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_$i"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+  if {$spine_first} {
+    set points [list [list $channel_x $hub_y] [list $target_x $hub_y] [list $target_x $target_y]]
+    set source $hub_net
+  } else {
+    set side [expr {$target_y > $hub_y ? "north" : "south"}]
+    set start_y [dict get $split_y $side]
+    set points [list [list $channel_x $start_y] [list $channel_x $target_y] [list $target_x $target_y]]
+    set source [dict get $split_nets $side]
   }
+  set net [clock_line $name $source $points]
   foreach iterm $sinks {
     $iterm connect $net
   }
   return $net
 }
 
-set core_middle [[$block getCoreArea] yCenter]
-set north_pins {}
-set south_pins {}
-foreach iterm $partition_pins {
-  lassign [$iterm getAvgXY] found x y
-  if {$y > $core_middle} {
-    lappend north_pins $iterm
-  } else {
-    lappend south_pins $iterm
-  }
-}
 clock_branch clk_partition_north $north_pins
 clock_branch clk_partition_south $south_pins
+# The latches stand at the partitions' outer edges, so their branches take the spine and the outer
+# margins rather than cross a partition.
+dict for {partition gates} $lockup_groups {
+  clock_branch clk_lockup_$partition $gates 1
+}
 
 # Video fence leaves
 # Each fence's 35 registers hang in groups of up to 8, sorted along the fence, on one buffer each
 proc clock_leaves {name net sinks} {
-  global block buffer_master
   set sorted [lsort -command {apply {{a b} {
     expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
   }}} $sinks]
@@ -188,13 +355,7 @@ proc clock_leaves {name net sinks} {
       set x [expr {$x + $pin_x / [llength $group]}]
       set y [expr {$y + $pin_y / [llength $group]}]
     }
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_leaf_$i"]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set leaf [odb::dbNet_create $block "${name}_leaf_$i"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm X] connect $leaf
+    set leaf [clock_buffer "${name}_leaf_$i" $net $x $y]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $leaf
@@ -211,26 +372,33 @@ estimate_parasitics -placement
 
 # Balance
 # A partition's registers sit behind its clk pin by its view's insertion delay, from its
-# min_clock_tree_path to its max_clock_tree_path. Each branch gets a buffer at its head at a time
-# until it meets the register tree's mean arrival: the partition pins plus the middle of that
-# range, or the mean of a video fence's registers.
-proc view_insertion {corner} {
-  set file [open $::env(CORR_VIEWS)/cmc_corr_$corner.lib]
-  set text [read $file]
-  close $file
-  set found {}
-  foreach kind {min max} {
-    set start [string first "timing_type : ${kind}_clock_tree_path;" $text]
-    regexp -start $start {values\("([0-9.]+)"\)} $text -> value
-    lappend found $value
-  }
-  return $found
-}
-
+# min_clock_tree_path to its max_clock_tree_path. The latest of the register tree's mean, the
+# partitions' registers (pins plus the middle of that range) and the video fences sets the target,
+# and every other branch gets delay buffers at its head until it meets it. The lockup latches stay
+# early on purpose.
 proc sink_arrival {iterm} {
   sta::worst_slack_cmd max
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e9}]
+}
+
+proc branch_arrival {sinks offset} {
+  set arrival $offset
+  foreach iterm $sinks {
+    set arrival [expr {$arrival + [sink_arrival $iterm] / [llength $sinks]}]
+  }
+  return $arrival
+}
+
+proc tree_arrival {} {
+  set arrivals {}
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {pin corners} $pins {
+    if {![string match u_video_* [get_full_name $pin]] && ![string match scan_lockup_* [get_full_name $pin]]} {
+      lappend arrivals [dict get $corners slow]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e9}]
 }
 
 lassign [view_insertion slow] inside_early inside_late
@@ -239,50 +407,37 @@ set branches [dict create clk_partition_north [list $north_pins $inside] clk_par
 dict for {name sinks} $video_groups {
   dict set branches clk_$name [list $sinks 0.0]
 }
-set tree_pins {}
-lassign [::clock_arrival::measure clk] name pins means
-dict for {pin corners} $pins {
-  if {![string match u_video_* [get_full_name $pin]]} {
-    lappend tree_pins [dict get $corners slow]
-  }
-}
-set target [expr {[tcl::mathop::+ {*}$tree_pins] / [llength $tree_pins] * 1e9}]
+set target [tree_arrival]
 puts [format "cts: register tree mean %.3f ns" $target]
+dict for {name branch} $branches {
+  set arrival [branch_arrival {*}$branch]
+  puts [format "cts: %s at %.3f ns" $name $arrival]
+  set target [expr {max($target, $arrival)}]
+}
+dict set branches clk_registers {}
+puts [format "cts: target %.3f ns" $target]
 
-# Delay buffers (sg13g2_buf_4) go in a few at a time at about 0.11 ns each, in a column of
-# their own down the channel, and the branch is measured again once they are legal
+# Delay buffers (sg13g2_buf_4) go in a few at a time at about 0.11 ns each, beside the branch's
+# head, and the branch is measured again. They are legalised once at the end, since they move only
+# a few um, and a legalisation of the whole top in every round took most of the stage.
 set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 set delays 0
-set column 0
 dict for {name branch} $branches {
-  lassign $branch sinks offset
+  set head [[$block findInst [expr {$name eq "clk_registers" ? "clk_registers_buffer" : "${name}_1_buffer"}]] findITerm A]
+  lassign [$head getAvgXY] found head_x head_y
   set added 0
-  set column_x [expr {$channel_x + (($column % 5) - 2) * 6000}]
-  incr column
   while {1} {
-    set arrival $offset
-    foreach iterm $sinks {
-      set arrival [expr {$arrival + [sink_arrival $iterm] / [llength $sinks]}]
-    }
+    set arrival [expr {$name eq "clk_registers" ? [tree_arrival] : [branch_arrival {*}$branch]}]
     set count [expr {int(($target - $arrival - 0.02) / 0.11)}]
     if {$arrival > $target - 0.08 || $added >= 40} {
       break
     }
     for {set i 0} {$i < max(1, $count)} {incr i} {
       incr added
-      set head [[$block findInst ${name}_1] findITerm A]
-      set delay [odb::dbInst_create $block $delay_master "clk_delay_[incr delays]"]
-      $delay setLocation $column_x [expr {$start_y - 30000 - $added * 4000}]
-      $delay setPlacementStatus PLACED
-      [$delay findITerm A] connect [$head getNet]
+      set net [clock_buffer clk_delay_[incr delays] [$head getNet] $head_x [expr {$head_y + ($added % 2 ? 1 : -1) * (($added + 1) / 2) * 4000}]]
       $head disconnect
-      set net [odb::dbNet_create $block "clk_delay_$delays"]
-      $net setSigType CLOCK
-      [$delay findITerm X] connect $net
       $head connect $net
     }
-    join_fences
-    detailed_placement
     estimate_parasitics -placement
   }
   puts [format "cts: %s at %.3f ns after %d delay buffers" $name $arrival $added]
@@ -296,9 +451,7 @@ source $project_root/build/grade/clock_rules.tcl
 # Repair on the built tree
 # The port budgets count from the registers' mean arrival, so the constraints are read again.
 # scan_en and test_mode are left free for repair_design, which then buffers their 3,400 and 40
-# loads. Setup and hold are
-# repaired in the func mode, where it is held at 0 as in sign-off. Its own setup would otherwise
-# chase a 3.6 ns budget across the die that no mode uses (-1.9 ns), and shift holds it at 1.
+# loads. Setup and hold are repaired in the func mode, where scan_en is held at 0 as in sign-off.
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports test_mode]
@@ -313,34 +466,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supply_pins
-
-# Clock figures at the slow corner
-proc clock_figures {} {
-  lassign [view_insertion slow] inside_early inside_late
-  lassign [::clock_arrival::measure clk] name pins means
-  set registers {}
-  dict for {pin corners} $pins {
-    lappend registers [expr {[dict get $corners slow] * 1e9}]
-  }
-  set registers [lsort -real $registers]
-  set low [lindex $registers 0]
-  set high [lindex $registers end]
-  puts [format "clock clk: %d top registers, %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
-    [llength $registers] $low $high [expr {[dict get $means slow] * 1e9}] [expr {$high - $low}]]
-  foreach pin [get_pins u_corr*/clk] {
-    set vertex [lindex [$pin vertices] 0]
-    set late [expr {[dict get [::clock_arrival::edges $vertex rise max] {clk slow rise}] * 1e9}]
-    set early [expr {[dict get [::clock_arrival::edges $vertex rise min] {clk slow rise}] * 1e9}]
-    puts [format "clock clk: %s late %.3f ns, early %.3f ns, its registers %.3f to %.3f ns" \
-      [get_full_name $pin] $late $early [expr {$early + $inside_early}] [expr {$late + $inside_late}]]
-    set low [expr {min($low, $early + $inside_early)}]
-    set high [expr {max($high, $late + $inside_late)}]
-  }
-  puts [format "clock clk: flat spread over every register %.3f ns" [expr {$high - $low}]]
-  lassign [::clock_arrival::measure ring_clk] name pins means
-  set registers [lsort -real [lmap corners [dict values $pins] {expr {[dict get $corners slow] * 1e9}}]]
-  puts [format "clock ring_clk: %d registers, %.3f to %.3f ns" [llength $registers] [lindex $registers 0] [lindex $registers end]]
-}
 
 estimate_parasitics -placement
 set report_dir $build_dir/reports

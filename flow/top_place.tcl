@@ -117,6 +117,30 @@ foreach port [$block getBTerms] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
 }
+
+# Port buffers
+# Every port that switches gets a buffer of its own. buffer_ports leaves out scan_en and test_mode,
+# which case analysis holds in every mode. It puts each buffer on its pin, outside the core, so the
+# buffers move just inside the core edge, where those of the video lanes join their fence.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+  $inst setLocation $x $y
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
 join_fences
 detailed_placement
 

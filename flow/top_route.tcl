@@ -1,18 +1,57 @@
 # Routing of cmc_top: global (ROUTE_STAGE=global) or detailed (ROUTE_STAGE=detailed)
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+source [file join [file dirname [info script]] signoff_libs.tcl]
+source [file join [file dirname [info script]] top_clock.tcl]
 set_thread_count $thread_count
 
 set stage $::env(ROUTE_STAGE)
 set input [dict get {global 4_cts detailed 5_global_route} $stage]
 read_db $build_dir/$input.odb
-read_liberty $slow_cell_lib
-read_liberty $::env(CORR_VIEWS)/cmc_corr_slow.lib
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner [set ${corner}_cell_lib]
+  read_liberty -corner $corner $::env(CORR_VIEWS)/cmc_corr_$corner.lib
+}
 set ::clock_tree_built 1
 read_constraints
 set_wire_estimates
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+# Repair and diode cells belong to no group, so those that land in a fence join it before
+# legalisation. Left out, they would be pushed to the fence's edge.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]
+            && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}
+
+# Worst setup and hold slack at each corner
+proc timing_figures {} {
+  report_tns -digits 3
+  foreach corner {slow fast} {
+    set worst [dict create max inf min inf]
+    foreach check {max min} {
+      foreach path [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1] {
+        dict set worst $check [expr {min([dict get $worst $check], [get_property $path slack])}]
+      }
+    }
+    puts [format "timing %s: setup %.3f ns, hold %.3f ns" $corner [dict get $worst max] [dict get $worst min]]
+  }
+}
 
 if {$stage eq "global"} {
   # Channel mouths clear
@@ -75,15 +114,17 @@ if {$stage eq "global"} {
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
+      set targets {}
       if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
+        lappend targets $iterm
       } else {
-        set targets [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+            lappend targets $other
+          }
+        }
       }
       foreach target $targets {
-        if {![$target isInputSignal] || [[[$target getInst] getMaster] isBlock]} {
-          continue
-        }
         set diode [odb::dbInst_create $block $antenna_master "antenna_[incr diodes]"]
         lassign [$target getAvgXY] found x y
         $diode setLocation $x $y
@@ -94,23 +135,31 @@ if {$stage eq "global"} {
   }
   puts "antenna: $diodes diodes at partition pins"
 
-  # Diodes that land in a fence join it, so that legalisation keeps them beside their pin
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        lassign [$inst getLocation] x y
-        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]
-            && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-        }
-      }
-    }
-  }
+  join_fences
   global_connect
   detailed_placement
   check_placement -verbose
   check_supply_pins
+
+  # Clock nets at the hub
+  # The branches leave the hub side by side through the channel's mouths, where the router gave
+  # up their double-width rule one net at a time, 50 iterations a net, and then stopped on one of
+  # them (GRT-0183). Every clock net that starts within the spine around the hub takes the
+  # default width from the start.
+  lassign [[[$block findInst clk_hub_buffer] findITerm X] getAvgXY] found hub_x hub_y
+  set plain 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $hub_x) < 60000 && abs($y - $hub_y) < 250000} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "route: $plain clock nets at the hub at default width"
 
   # Layers and capacity
   # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. The spine needs
@@ -123,28 +172,112 @@ if {$stage eq "global"} {
 
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_global_route_congestion.rpt -verbose
 
+  # Video fences off
+  # The video fences are 66 to 82% full after the tree, and the hold buffers of the video ports
+  # overfilled one (DPL-0016). Their registers are placed by now, so the fences go before the
+  # repair, and new cells sit beside them.
+  foreach region [$block getRegions] {
+    if {[string match video_* [$region getName]]} {
+      foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+          $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+      }
+      odb::dbRegion_destroy $region
+    }
+  }
+
+  # Repair on the routes
+  # Hold keeps a margin of 0.05 ns, since 0.03 left nothing at sign-off.
+  estimate_parasitics -global_routing
+  utl::teeFileBegin $report_dir/5_global_route_before.rpt
+  timing_figures
+  clock_figures
+  utl::teeFileEnd
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp
+  remove_rebuffer_chains
+  repair_timing -hold -hold_margin 0.05
+  join_fences
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+  global_route -end_incremental -congestion_report_file $report_dir/5_global_route_congestion_repair.rpt
+
   # Timing and clock on the routes
   estimate_parasitics -global_routing
   utl::teeFileBegin $report_dir/5_global_route_timing.rpt
-  report_tns -digits 3
-  report_wns -digits 3
-  report_worst_slack -min -digits 3
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
+  timing_figures
+  report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  lassign [::clock_arrival::measure clk] name pins means
-  set registers [lsort -real [lmap corners [dict values $pins] {expr {[lindex [dict values $corners] 0] * 1e9}}]]
-  puts [format "clock clk: %d top registers, %.3f to %.3f ns, mean %.3f ns" [llength $registers] \
-    [lindex $registers 0] [lindex $registers end] [expr {[lindex [dict values $means] 0] * 1e9}]]
-  foreach pin [get_pins u_corr*/clk] {
-    puts [format "clock clk: %s late %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  clock_figures
+  set slow_clock_pins 0
+  foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] > 0.5} {
+      incr slow_clock_pins
+    }
   }
+  puts "clock transition above 0.5 ns: $slow_clock_pins pins"
   utl::teeFileEnd
   write_db $build_dir/5_global_route.odb
 } else {
-  # Detailed routing, then filler
-  detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  # Diodes and jumpers on the global routes
+  # The margin covers the longer wires that detailed routing makes of a guide.
+  set diode_cell sg13g2_antennanp
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+  join_fences
+  detailed_placement
+  check_placement -verbose
+
+  # Fill
+  # Decap cells next to routed Metal1 break M1.b in the kit's deck, so the rows get plain fill only.
+  # Fill goes in ahead of routing, which then keeps clear of the fill cells' own shapes.
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fill_cells
+  check_placement -verbose
   global_connect
   check_supply_pins
+
+  # Detailed routing
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer
+  set route_args [list -output_drc $report_dir/5_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+
+  # Antennas left by the detailed routes
+  # Each round takes the fill out so that the diodes find sites next to their gates.
+  set antenna_rounds 0
+  while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    remove_fillers
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+    join_fences
+    detailed_placement
+    check_placement -verbose
+    filler_placement $fill_cells
+    global_connect
+    check_supply_pins
+    detailed_route {*}$route_args
+  }
+
+  # Results
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $report_dir/5_route_antennas.rpt]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $diode_cell} {
+      incr diodes
+    }
+  }
+  puts "route: $violations routing violations, $antenna_violations antenna violations, $diodes diodes, $antenna_rounds repair rounds after routing"
+  if {$violations > 0} {
+    utl::error FLW 30 "$violations routing violations remain, see $report_dir/5_route_drc.rpt"
+  }
+  if {$antenna_violations > 0} {
+    utl::error FLW 31 "$antenna_violations antenna violations remain, see $report_dir/5_route_antennas.rpt"
+  }
   write_db $build_dir/5_route.odb
 }

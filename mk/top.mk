@@ -6,7 +6,7 @@ CORR_VIEWS ?= $(CORR)/handoff
 CORR_VIEW_FILES = $(CORR_VIEWS)/cmc_corr.lef $(CORR_VIEWS)/cmc_corr_slow.lib $(CORR_VIEWS)/cmc_corr_fast.lib
 TOP_OPENROAD_ENV = DESIGN=cmc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORR_VIEWS=$(CORR_VIEWS) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: top-floorplan top-place top-cts top-global-route top-route top-png
+.PHONY: top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-png
 
 # Floorplan, fences, pins and scan flops
 $(TOP)/2_floorplan.digest: $(TOP)/1_synth.v FORCE
@@ -36,33 +36,67 @@ top-place: $(TOP)/3_place.odb
 
 # Clock trees and repair on them
 $(TOP)/4_cts.digest: $(TOP)/3_place.odb build/grade/clock_rules.tcl FORCE
-	$(call digest,$< flow/top_cts.tcl build/grade/clock_rules.tcl $(TOP_SDC_INPUTS) $(COMMON))
+	$(call digest,$< flow/top_cts.tcl flow/top_clock.tcl build/grade/clock_rules.tcl $(TOP_SDC_INPUTS) $(COMMON))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.digest
 	$(TOP_OPENROAD_ENV) $(OPENROAD) flow/top_cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 
 top-cts: $(TOP)/4_cts.odb
 
-# Global routing
+# Global routing with repair at both corners
+TOP_ROUTE_INPUTS := flow/top_route.tcl flow/top_clock.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON)
+
 $(TOP)/5_global_route.digest: $(TOP)/4_cts.odb FORCE
-	$(call digest,$< flow/top_route.tcl $(TOP_SDC_INPUTS) $(COMMON),global)
+	$(call digest,$< $(CORR_VIEW_FILES) $(TOP_ROUTE_INPUTS),global)
 
 $(TOP)/5_global_route.odb: $(TOP)/5_global_route.digest
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func ROUTE_STAGE=global $(OPENROAD) flow/top_route.tcl 2>&1 | tee $(TOP)/logs/5_global_route.log
 
 top-global-route: $(TOP)/5_global_route.odb
 
-# Detailed routing
+# Antenna repair, fill and detailed routing
 $(TOP)/5_route.digest: $(TOP)/5_global_route.odb FORCE
-	$(call digest,$< flow/top_route.tcl $(TOP_SDC_INPUTS) $(COMMON),detailed)
+	$(call digest,$< $(CORR_VIEW_FILES) $(TOP_ROUTE_INPUTS),detailed)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.digest
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func ROUTE_STAGE=detailed $(OPENROAD) flow/top_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 
 top-route: $(TOP)/5_route.odb
 
-# Layout picture
-$(TOP)/top.png: $(TOP)/5_global_route.odb scripts/layout_png.py
+# Repair of the routed top on extracted parasitics, with its clock nets as routed
+$(TOP)/5_eco.digest: $(TOP)/5_route.odb FORCE
+	$(call digest,$< $(CORR_VIEW_FILES) flow/top_extract.tcl flow/top_eco.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
+
+$(TOP)/5_eco.odb: $(TOP)/5_eco.digest
+	$(TOP_OPENROAD_ENV) $(OPENROAD) flow/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_extract.log
+	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
+
+top-eco: $(TOP)/5_eco.odb
+
+# Final database, DEF, netlist, parasitics per corner, and timing in func at slow and fast
+TOP_FINAL_INPUT := $(TOP)/5_eco.odb
+
+$(TOP)/6_final.digest: $(TOP_FINAL_INPUT) FORCE
+	$(call digest,$< $(CORR_VIEW_FILES) flow/top_final.tcl flow/top_clock.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.digest
+	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) flow/top_final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+
+top-final: $(TOP)/6_final.odb
+
+# GDS with the kit's cells and the partition's own GDS
+CORR_GDS ?= $(CORR_VIEWS)/../6_final.gds
+
+$(TOP)/6_gds.digest: $(TOP)/6_final.odb FORCE
+	$(call digest,$(TOP)/6_final.def $(CORR_GDS) $(CORR_VIEWS)/cmc_corr.lef flow/top_gds.py flow/gds.py)
+
+$(TOP)/6_final.gds: $(TOP)/6_gds.digest
+	timeout $(TIMEOUT) python3 flow/top_gds.py $(TOP) $(CORR_VIEWS)/cmc_corr.lef $(CORR_GDS) 2>&1 | tee $(TOP)/logs/6_gds.log
+
+top-gds: $(TOP)/6_final.gds
+
+# Layout picture of the routed top
+$(TOP)/top.png: $(TOP)/6_final.odb scripts/layout_png.py
 	timeout 10m python3 scripts/layout_png.py $< $@
 
 top-png: $(TOP)/top.png

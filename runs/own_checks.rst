@@ -52,7 +52,9 @@ recorded here. The sign-off command's own checks are not in this list.
    * - ``scripts/open_nets.py``
      - the extracted parasitics of run L, whose ECO left clock trunks open
      - "38 of 47675 nets open", exit 1, the same 38 nets that sign-off's
-       parasitics check lists
+       parasitics check lists; on run N's second ECO round, "0 of 47565 nets
+       open ... 399 nets without wires", exit 1, the nets that sign-off's
+       routing check found unrouted on run N
    * - partition bench
      - a corrupted case file, a missing case file, RTL mutants
      - BENCH FAIL in each case

@@ -133,5 +133,11 @@ did not count them either.
 Both gaps are closed in the flow after run N: ``flow/extract.tcl`` lists the nets
 without wires, ``scripts/open_nets.py`` counts them as open, and the ECO and the
 open-net stage destroy and create each such net again while the incremental
-route runs. Run P applies this to run N's second round. It was still running at
-this landing, so it is not verified.
+route runs. Run P applies this to run N's second round (``make eco final gds
+views`` from ``6_4_eco.odb`` with the flow of commit ``67688a3``). Its first
+open-net check listed the 399 nets, one pass routed them with the 617 trunk nets
+(0 violations, 0 antenna violations), and the second check found all 47,964 nets
+routed and none open. With the 399 nets now wired, the flow's final report reads
+-0.214 ns of setup at the slow corner on 45 endpoints (42 in ``u_regs``), hold
++0.226 ns slow and +0.064 ns fast, and clock insertion 1.674 to 2.210 ns. Run P
+has no sign-off run yet.

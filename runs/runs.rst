@@ -150,6 +150,16 @@ macros.
      - see sign-off excerpt
      -
      - :doc:`route_eco_m`, ``signoff_corr_n.txt``
+   * - P
+     - run N's second round, nets without wires routed, GDS, views
+     - -0.21 (extracted)
+     - -3.35
+     - +0.23 slow, +0.06 fast
+     - 0
+     - 0 (router), every net routed, no open net
+     - 47,964 nets
+     -
+     - :doc:`route_eco_m`
 
 Surviving mutants
 -----------------

@@ -86,9 +86,10 @@ What is open, with the rows of `signoff/pending`:
   Nets that the ECO created before the incremental global route started got no
   guides. The ECO and the open-net stage now make every changed net again within
   the incremental route, and `flow/extract.tcl` lists nets without wires, which
-  `scripts/open_nets.py` counts as open (it missed them on run N). This fix
-  (run P, from run N's second round) was still running at this landing and is
-  not verified
+  `scripts/open_nets.py` counts as open (it missed them on run N). Run P
+  applies this fix to run N's second round: every one of 47,964 nets is routed
+  and none is open in the flow's extraction, and setup reads -0.21 ns on 45
+  endpoints there. Run P has no sign-off run yet
 - the `rtl` check pairs the registers of three `u_curves` arrays wrongly, because
   synthesis names each per-channel array as one register (`p5_one[0]` holds all
   18 bits); the naming is to be fixed with the next netlist, and gatesim passes

@@ -243,7 +243,11 @@ At 52% utilisation the partition's core is 1721.3 x 1137.8 um (1.513:1 for the
 core, 1.500:1 for the die of 1752.0 x 1168.0 um), with the 15 um inset for the
 supply ring. Two partitions side by side with a 40 um channel give 3,544 um, and
 two rows with a spine of about 300 um give about 2,640 um, so the top comes to
-about 3,600 x 2,700 um with its margins.
+about 3,600 x 2,700 um with its margins. The top as laid out has a die of
+3,732.96 x 2,881.62 um: the partitions stand 39.84 um apart in each row, the
+spine between the rows is 404.5 um tall, and the margins outside the partitions
+are 94.56 um on the west and east edges and 70.56 um on the north and south
+edges, for the register ports, the ring and the bus stages.
 
 The partitions route signals on Metal1 to Metal5 and block those layers, so no
 top-level signal crosses a partition. Video for the south row's inputs runs down
@@ -314,7 +318,9 @@ synchronisers pass the reset pin straight through.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen from the landing that added the host lock and
-the outcome-unknown ring response, the last changes asked for by the second
-review. From then on CI also runs coverage. A later change to the RTL goes
-through the same review as the plan and is listed here.
+The RTL of both levels is frozen at commit ``9abf9b6``, which added the host
+lock and the outcome-unknown ring response, the last changes asked for by the
+second review. From then on CI also runs coverage. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is listed here with
+that reason. None has been made since the freeze: the layout runs of both levels
+have called for no RTL change so far.

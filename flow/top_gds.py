@@ -110,7 +110,8 @@ label_layer = layout.find_layer(30, 25)
 labels = [shape.text_pos for shape in corr_cell.shapes(label_layer).each() if shape.is_text() and shape.text_string == "clk"]
 if label_layer is None or len(labels) != 1:
     fail("the partition's GDS has no single clk label on Metal3")
-label = labels[0]
+# The text position comes as a vector, which a transformation only turns: make it a point.
+label = db.Point(labels[0].x, labels[0].y)
 found = {}
 for instance in top.each_inst():
     if instance.cell.name == "cmc_corr":

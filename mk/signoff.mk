@@ -10,8 +10,8 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 # ones after it, so that one run lists every miss.
 signoff: route final gds views top-gds
 	status=0; \
-	signoff run signoff/cmc_corr.toml || status=1; \
-	signoff run signoff/cmc_top.toml || status=1; \
+	signoff run signoff/cmc_corr.toml -D build=$(CORR) || status=1; \
+	signoff run signoff/cmc_top.toml -D build=$(TOP) -D corr=$(CORR) || status=1; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
 
@@ -39,7 +39,7 @@ check-own:
 	$(call own_check,four_state_netlist,timeout 2h python3 scripts/four_state_sim.py --netlist $(TOP)/6_final.v $(CORR)/6_final.v)
 	$(call own_check,scan_shift_corr,timeout 2h python3 scripts/scan_shift_sim.py $(CORR)/6_final.v --top cmc_corr --model $(SRAM_MODELS))
 	$(call own_check,scan_shift_top,timeout 3h python3 scripts/scan_shift_sim.py $(TOP)/6_final.v $(CORR)/6_final.v --top cmc_top --clocks clk ring_clk --cycles $(TOP_SHIFT_CYCLES) --model $(SRAM_MODELS))
-	$(call own_check,flat_timing,timeout 4h python3 scripts/flat_timing.py --out $(OWN_LOGS)/flat_timing)
+	$(call own_check,flat_timing,timeout 4h python3 scripts/flat_timing.py --top-netlist $(TOP)/6_final.v --corr-netlist $(CORR)/6_final.v --top-spef '$(TOP)/6_final_{corner}.spef' --corr-spef '$(CORR)/6_final_{corner}.spef' --jobs 3 --out $(OWN_LOGS)/flat_timing)
 	$(call own_check,top_floorplan,timeout 10m openroad -python -exit scripts/check_top_floorplan.py $(TOP)/6_final.odb $(CORR)/3_global.odb)
 	$(call own_check,clock_rule,timeout 10m openroad -python -exit scripts/check_clock_rule.py $(CORR)/6_final.odb)
 	@if [ -f $(OWN_LOGS)/failed ]; then echo "check-own: FAIL"; exit 1; fi

@@ -65,7 +65,7 @@ top-route: $(TOP)/5_route.odb
 
 # Repair of the routed top on extracted parasitics, with its clock nets as routed
 $(TOP)/5_eco.digest: $(TOP)/5_route.odb FORCE
-	$(call digest,$< $(CORR_VIEW_FILES) flow/top_extract.tcl flow/top_eco.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
+	$(call digest,$< $(CORR_VIEW_FILES) flow/top_extract.tcl flow/top_eco.tcl flow/top_guides.tcl flow/route_again.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
 
 $(TOP)/5_eco.odb: $(TOP)/5_eco.digest
 	$(TOP_OPENROAD_ENV) $(OPENROAD) flow/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_extract.log
@@ -74,7 +74,10 @@ $(TOP)/5_eco.odb: $(TOP)/5_eco.digest
 top-eco: $(TOP)/5_eco.odb
 
 # Final database, DEF, netlist, parasitics per corner, and timing in func at slow and fast
-TOP_FINAL_INPUT := $(TOP)/5_eco.odb
+# The final stage reads the detailed route. The ECO stage above (top-eco) repaired timing on the
+# extracted parasitics, but the detailed route of its changed nets did not converge (56 to 96
+# markers through 49 passes), so it stays out of the chain to GDS until it routes clean.
+TOP_FINAL_INPUT := $(TOP)/5_route.odb
 
 $(TOP)/6_final.digest: $(TOP_FINAL_INPUT) FORCE
 	$(call digest,$< $(CORR_VIEW_FILES) flow/top_final.tcl flow/top_clock.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)

@@ -105,8 +105,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the placement flow"
 
+# The partitions release their reset through their own synchroniser (u_reset_sync),
+# which the partition's run judges
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_corr0.rst_n", "u_corr1.rst_n", "u_corr2.rst_n", "u_corr3.rst_n"]
+modes = ["func", "func_fresh"]
+reason = "reset pin of a hardened partition, synchronised inside it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "func_fresh"]
 reason = "asynchronous resets, each released through its domain's synchroniser"
+
+# Ring access crossing (top_cdc)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.request"]
+reason = "four-phase request and acknowledge, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
+reason = "each domain's synchronised reset also clears the other side's handshake through a reset synchroniser of that side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_addr", "u_ring.request_wdata"]
+to = ["u_cdc.core_write", "u_cdc.core_addr", "u_cdc.core_wdata"]
+reason = "held by the ring side while the request is up, captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_rdata"]
+to = ["u_cdc.ring_rdata"]
+reason = "held in top_regs while the acknowledge is up, captured on the synchronised acknowledge"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

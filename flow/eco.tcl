@@ -7,11 +7,10 @@ set_thread_count $thread_count
 
 define_corners slow fast
 read_timing_views {slow fast}
-# Three rounds: the first on the detailed route, each later one on the result of the round
-# before, with parasitics extracted from its input
+# Two rounds: the first on the detailed route, the second on the first's result, each
+# with parasitics extracted from its input
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_rounds {1 {6_1_route 6_2_eco eco} 2 {6_3_opens 6_4_eco eco2} 3 {6_5_opens 6_6_eco opens2}}
-lassign [dict get $eco_rounds $eco_round] eco_input eco_output parasitics_dir
+lassign [dict get {1 {6_1_route 6_2_eco eco} 2 {6_3_opens 6_4_eco eco2}} $eco_round] eco_input eco_output parasitics_dir
 read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

@@ -11,6 +11,19 @@ foreach corner {slow fast} {
 }
 read_db $::env(FINAL_INPUT)
 set block [ord::get_db_block]
+
+# Bracketed names that are no bus bit
+# The scan-out buffers were named after their port (scan_out[7]_buffer), and a SPEF reader takes
+# the brackets for a bus index, so their pins got no parasitics and power analysis stopped.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^(scan_out)\[(\d+)\](_buffer|_port)$} $name -> port bit suffix]} {
+    $object rename "${port}_${bit}${suffix}"
+    incr renamed
+  }
+}
+puts "final: $renamed scan-out buffers and nets renamed"
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -107,12 +107,13 @@ foreach port [$block getBTerms] {
   if {![[[$driver getInst] getMaster] isBlock]} {
     continue
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$port getName]_buffer"]
+  set base [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${base}_buffer"]
   lassign [$driver getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $port disconnect
-  set port_net [odb::dbNet_create $block "[$port getName]_port"]
+  set port_net [odb::dbNet_create $block "${base}_port"]
   $port connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net

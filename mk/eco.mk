@@ -1,4 +1,4 @@
-# Repair of the routed partition on extracted parasitics, in three rounds. After each round,
+# Repair of the routed partition on extracted parasitics, in two rounds. After each round,
 # the nets that extraction finds open are routed again until none is left.
 
 ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/route_again.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON)
@@ -49,20 +49,6 @@ $(CORR)/6_5_opens.digest: $(CORR)/6_4_eco.odb FORCE
 $(CORR)/6_5_opens.odb: $(CORR)/6_5_opens.digest
 	$(call route_opens,6_4_eco,6_5_opens,opens2)
 
-# The third round takes the paths from the reg_valid port to the knot clock gates and
-# u_regs, which the second round's open-net pass left at -0.21 ns (run P)
-$(CORR)/6_6_eco.digest: $(CORR)/6_5_opens.odb FORCE
-	$(call digest,$< $(ECO_INPUTS))
-
-$(CORR)/6_6_eco.odb: $(CORR)/6_6_eco.digest
-	$(OPENROAD_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORR)/logs/6_6_eco.log
-
-$(CORR)/6_7_opens.digest: $(CORR)/6_6_eco.odb FORCE
-	$(call digest,$< $(OPENS_INPUTS))
-
-$(CORR)/6_7_opens.odb: $(CORR)/6_7_opens.digest
-	$(call route_opens,6_6_eco,6_7_opens,opens3)
-
-eco: $(CORR)/6_7_opens.odb
+eco: $(CORR)/6_5_opens.odb
 
 .PHONY: eco

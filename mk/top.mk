@@ -98,8 +98,8 @@ $(TOP)/6_final.gds: $(TOP)/6_gds.digest
 
 top-gds: $(TOP)/6_final.gds
 
-# Layout picture of the routed top
-$(TOP)/top.png: $(TOP)/6_final.odb scripts/layout_png.py
-	timeout 10m python3 scripts/layout_png.py $< $@
+# Layout picture of the top from its GDS, partitions and SRAMs included
+$(TOP)/top.png: $(TOP)/6_final.gds scripts/gds_png.py
+	timeout 10m python3 scripts/gds_png.py $< $@
 
 top-png: $(TOP)/top.png

@@ -139,5 +139,31 @@ open-net check listed the 399 nets, one pass routed them with the 617 trunk nets
 (0 violations, 0 antenna violations), and the second check found all 47,964 nets
 routed and none open. With the 399 nets now wired, the flow's final report reads
 -0.214 ns of setup at the slow corner on 45 endpoints (42 in ``u_regs``), hold
-+0.226 ns slow and +0.064 ns fast, and clock insertion 1.674 to 2.210 ns. Run P
-has no sign-off run yet.
++0.226 ns slow and +0.064 ns fast, and clock insertion 1.674 to 2.210 ns.
+
+Sign-off of run P
+-----------------
+
+The whole run (``runs/signoff_corr_p.txt``, figures in ``runs/signoff.csv``)
+passes routing, parasitics and LVS now, with DRC, antennas, clocks, gatesim,
+equivalence, power (50.07 mW) and IR, 22 checks in all. Setup misses by
+-0.213 ns on 45 endpoints in ``func`` and by -0.047 ns on 3 in ``func_fresh``,
+five pins are 14 ps over the 1 ns slew limit, and the ``rtl`` check still pairs
+the ``u_curves`` arrays wrongly.
+
+All the setup paths start at ``reg_valid``. In ``corr_regs`` the write strobe is
+``reg_valid & reg_ready``, and it reaches the enables of the 153 knot and 9
+matrix clock gates in the same cycle. The gates' clock pins arrive at 1.34 to
+1.60 ns, while the port budget counts from the registers' mean arrival of about
+2.0 ns, so these enables have about 0.5 ns less than a register path of the same
+budget. The logic itself is 14 cells deep through two fanout trees across the
+LUT band.
+
+Run R tried a third ECO round on run P (``6_6_eco`` and an open-net stage,
+``ECO_ROUND=3``). Its repair took the slack from -0.68 ns (with placement
+estimates on the changed nets) to -0.14 ns with 18 buffers and 28 resizes, and
+its route and open-net check were clean, but the final extraction read -0.213 ns
+again, now on 69 endpoints, and moved the slew misses to five ``u_curves`` pins
+at 1.02 ns. The round gained nothing, so the flow keeps two rounds and run P
+stays the partition's result. The enables need a registered term in place of the
+live ``reg_valid``, which is an RTL change with a full layout run after it.

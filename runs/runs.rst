@@ -159,7 +159,51 @@ macros.
      - 0 (router), every net routed, no open net
      - 47,964 nets
      -
-     - :doc:`route_eco_m`
+     - :doc:`route_eco_m`, ``signoff_corr_p.txt``
+   * - R
+     - run P with a third ECO round and open-net stage, GDS, views
+     - -0.21 (extracted)
+     - -6.0
+     - +0.23 slow, +0.06 fast
+     - 0
+     - 0 (router), no open net
+     - 47,982 nets
+     -
+     - :doc:`route_eco_m` (no gain, not kept)
+
+Top runs
+--------
+
+Runs of ``cmc_top`` on the partition's abstract and views, slow corner ``func``,
+extracted. Run A's route was made on run L's views and finished on run P's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Record
+   * - A
+     - routed, final, GDS, whole sign-off
+     - -1.67
+     - -290
+     - +0.24 slow, +0.02 fast
+     - 0
+     - 0 (router), sign-off DRC not finished
+     - :doc:`top_layout_a`, ``signoff_top_a.txt``
+   * - B
+     - run A's route, final and GDS again with renamed scan-out buffers
+     - -1.67
+     - -290
+     - +0.24 slow, +0.02 fast
+     - 0
+     - as run A
+     - :doc:`top_layout_a`, ``signoff_top_b.txt``
 
 Surviving mutants
 -----------------

@@ -1,0 +1,83 @@
+First layout of the top, runs A and B
+=====================================
+
+Top run A is the first layout of ``cmc_top`` through every stage to GDS, on the
+partition's abstract and on run L's timing views, whose LEF is identical to run
+P's. Its final database, parasitics, GDS and sign-off use run P's views and GDS
+(``make -o build/.../5_route.odb top-final top-gds`` with ``CORR`` at run P).
+Run B is run A's detailed route again through the final stage, with the
+scan-out buffers renamed (below). Both come from the flow of this landing,
+except that the top's ECO stage (``top-eco``) is not in the chain to GDS.
+
+.. figure:: cmc_top_final.png
+
+   Run A's GDS without TopMetal1 and TopMetal2: the four partitions in two rows,
+   ``u_corr1`` and ``u_corr3`` mirrored, with their 20 SRAMs, the spine between
+   the rows, and the margins at the die edges.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - floorplan, grid, placement
+     - die 3,732.96 x 2,881.62 um, channels 39.84 um, placement WNS -0.06 ns
+   * - clock tree
+     - trunk from the east-edge pin to a hub at the spine centre, one line up
+       and one down the middle channel to a split at the pins' level; 32
+       lockup latches
+   * - global route, with repair at slow and fast
+     - 0 overflow, setup +0.093 ns, hold +0.050 ns (estimates), slew misses left
+       on the long register-port nets (worst 4.66 ns)
+   * - detailed route, 3 antenna rounds, fill
+     - 126 min on 4 threads, 32,803 markers after the first pass, 0 after the
+       last, 706 diodes, 0 antenna violations in ``check_antennas``
+   * - ECO on extracted parasitics
+     - repair reached -0.04 ns, but the route of its 1,200 changed nets stayed at
+       22 to 169 markers through 49 passes; stopped, not in the chain to GDS
+   * - final, GDS
+     - 157,660 cell instances, 285,057 signal vias, four partitions placed and
+       mirrored as in the DEF
+
+Timing after extraction
+-----------------------
+
+The flow's final report (run B, slow corner ``func``) reads setup -1.666 ns on
+687 endpoints, 643 of them in ``u_solver`` and 29 in ``u_regs``, and hold +0.238
+ns slow and +0.018 ns fast. The top registers' clock arrives at 2.686 to 3.167 ns
+and the partitions' ``clk`` pins at 1.369 to 1.575 ns, inside the 2.3 ns budget.
+
+Two causes show in the routed wires. The first is detours. The register-port
+nets from ``u_regs`` in the spine to the partitions' west and east edges leave
+the spine through the channel mouths, and where those are full the router takes
+the long way round. Net ``u_regs/net31411`` runs from a wire buffer in the south
+channel down to the die's south edge, west along the margin, up the west margin
+and back into the spine, 1.06 pF in all. Its buffer's output slews at 3 ns and
+the path from ``u_corr3/reg_ready`` to ``u_regs/commit_pending[3]`` misses by
+1.69 ns. The second is weak drivers on long solver nets (an ``o21ai_1`` into
+0.12 pF, 1.57 ns), which the global route's estimate had put shorter. The ECO's
+repair shows that resizing and 78 buffers would recover nearly all of it, so the
+open work is a route of the ECO's changes that converges.
+
+Scan-out buffer names
+---------------------
+
+The top's placement stage named the buffers at the ``scan_out`` ports after the
+port, as in ``scan_out[7]_buffer``. SPEF readers take the brackets for a bus
+index, so in run A sign-off found no parasitics on the eight nets into those
+buffers and on eight more beside them (16 nets), and the power and IR checks
+stopped on the names. The final stage now renames such cells and nets
+(``scan_out_7_buffer``), and the placement stage names them so from the start.
+Run B is the same route with the new names: its extraction annotates every
+driver.
+
+Sign-off
+--------
+
+Run A had a whole ``signoff run`` (``runs/signoff_top_a.txt``), run B the
+checks that its names change (``runs/signoff_top_b.txt``). The DRC of run A
+stands for run B, whose GDS has the same geometry (only the header's date
+differs).

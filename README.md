@@ -10,95 +10,121 @@ chart in the vertical blanking and loads them for the next frame. The top also
 holds the register ring station and the two stages of a 256-bit bus that passes
 through. The core clock is 137.5 MHz.
 
-![cmc_corr after routing](runs/cmc_corr_final.png)
+![cmc_top as laid out](runs/cmc_top_final.png)
 
-`cmc_corr` after routing and two ECO rounds (run N): the statistics SRAM in the
-north-west corner, the four LUT banks in two rows facing a central band, video in
-at the north edge and out at the south edge, Metal5 and TopMetal1 straps over
-the whole block.
+`cmc_top` from its GDS (top run A), TopMetal1 and TopMetal2 left out: the four
+partitions in two rows with their 20 SRAMs, `u_corr1` and `u_corr3` mirrored,
+the spine between the rows with the solver, the register ring station and the
+bus stages, and margins at the die edges. The partition alone after routing is
+in `runs/cmc_corr_final.png`.
 
 ## Status
 
-The design is **not signed off**. The partition reaches GDS, hand-off views and a
-whole `signoff run` (run N). The top's layout is in the flow through its clock
-tree and global route and was in detailed routing at this landing; it has no
-final database, GDS or sign-off run yet.
+The design is **not signed off**. Both levels are laid out to GDS and have been
+through `signoff run`: the partition in a whole run (run P), the top in a whole
+run (top run A) and again in its layout and timing checks after a rename of
+eight scan-out buffers (top run B). The project's own scripts have run on the
+final data of both levels. Setup misses at both levels.
 
-Partition figures come from run N in `runs/runs.rst` and its whole
-`signoff run signoff/cmc_corr.toml` (`runs/signoff_corr_n.txt`, figures recorded
-in `runs/signoff.csv`). Run N is run J's detailed route (flow of commit
-`ed9abed`), ECO round 1 with the flow of commit `b556e7a`, and the open-net
-stage, ECO round 2, final database, GDS and views with the flow of commit
-`009ef0a`. Later commits change the ECO stages (below) and have not produced a
-finished layout. Bench, coverage and mutant figures come from commit `4fbe9c7`
-and run N's sign-off.
+Partition figures come from run P (`runs/runs.rst`, `runs/route_eco_m.rst`) and
+its whole `signoff run signoff/cmc_corr.toml` (`runs/signoff_corr_p.txt`,
+figures recorded in `runs/signoff.csv`). Run P is run J's detailed route with
+the flow of commit `ed9abed`, ECO round 1 with that of `b556e7a`, the open-net
+stage and ECO round 2 with that of `009ef0a`, and the open-net stage, final
+database, GDS and views with that of `67688a3`. Top figures come from top runs A
+and B (`runs/top_layout_a.rst`, `runs/signoff_top_a.txt`,
+`runs/signoff_top_b.txt`), laid out with the flow of this landing on run L's
+views (whose LEF equals run P's) and finished on run P's views and GDS. The own
+checks ran on run P and top run B (`runs/own_checks_final.txt`). Bench,
+coverage and mutant figures come from commit `4fbe9c7` and the sign-off runs.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup WNS -0.14 ns, TNS -0.35 ns, 7 endpoints, missed | sign-off, run N |
-| same, fresh | 7.272 ns | met | sign-off, run N |
-| hold at the fast corner, aged and fresh | met | met in every mode and corner, worst +0.068 ns | sign-off, run N |
+| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup WNS -0.21 ns, TNS -3.3 ns, 45 endpoints, missed | sign-off, run P |
+| same, fresh | 7.272 ns | WNS -0.047 ns, 3 endpoints, missed | sign-off, run P |
+| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | setup WNS -1.67 ns, 679 endpoints; recovery -0.21 ns, missed | sign-off, top run B |
+| same, flat over both levels | 7.272 ns | setup WNS -1.81 ns, 1,398 endpoints, missed | `flat_timing.py`, top run B |
+| hold at the fast corner, aged and fresh | met | partition met, worst +0.064 ns; top met on the views; flat -0.016 ns on 3 scan-data endpoints, missed | sign-off, run P and top run B; `flat_timing.py` |
 | pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, workload run |
 | four solves within one 1080i field blanking | 89,629 cycles | 23,373 | top bench, workload run |
 | partition utilisation, outline | 52%, 1.5:1 wide | 52.0% at placement, die 1752.0 x 1168.0 um (1.500:1) | run H, `check_floorplan` |
-| partition cells | planned 38,000 | 37,102 synthesised, cell area 836,954 um2 after layout | sign-off `size`, run N |
-| top cells, partitions as black boxes | planned 26,000 | 21,421 | `make top-synth` |
-| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 1.675 to 2.203 ns | run N, flow's extraction |
-| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.53 ns, missed | run N |
-| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | met | sign-off `clocks`, run N |
-| SRAM input transition | 0.595 ns | met | sign-off `electrical`, run N |
-| static IR drop, partition | 2% | passes (0.08% on run K, ideal supplies at the TopMetal1 pins) | sign-off `ir` |
-| power, partition | none | 49.96 mW | sign-off `power`, run N |
-| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 134 of 647 nets fail, missed | run N, `scripts/check_clock_rule.py` |
-| routing, LVS, parasitics | clean | 399 nets without wires, missed | sign-off, run N |
-| DRC, antennas | clean | clean | sign-off, run N |
-| port budgets, flat skew and insertion over both levels | met | not run on final data | needs the top's layout |
-| top IR drop | 1% | not run | needs the top's layout |
+| top die, channels | plain channels of at most 40 um | die 3732.96 x 2881.62 um, channels 39.84 um | `check_top_floorplan.py`, top run A |
+| partition cells | planned 38,000 | 37,102 synthesised, cell area 837,035 um2 after layout | sign-off `size`, run P |
+| top cells, partitions as black boxes | planned 26,000 | 21,433 synthesised | sign-off `size`, top run B |
+| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 1.674 to 2.208 ns | run P, flow's extraction |
+| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.53 ns, missed | run P |
+| top insertion to the partition pins | 2.3 ns | 1.369 to 1.575 ns | top run B, flow's extraction |
+| flat skew over every `clk` register | 0.6 ns | 0.78 ns (insertion up to 3.46 ns), missed | `flat_timing.py`, top run B |
+| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition met; top 248 ps on 2 pins, missed | sign-off `clocks`, run P, top run B |
+| signal transition | 1 ns | partition 5 pins at 1.014 ns; top 508 pins, worst 4.63 ns; missed | sign-off `electrical` |
+| SRAM input transition | 0.595 ns | met | sign-off `electrical`, run P |
+| static IR drop | 2% partition, 1% top | 0.080% and 0.46% (VDD), ideal supplies at the pins | sign-off `ir`, run P and top run B |
+| power | none | partition 50.07 mW, top 254.2 mW on the workload | sign-off `power` |
+| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 135 of 647 nets fail, missed | run P, `check_clock_rule.py` |
+| routing, LVS, parasitics | clean | partition clean; top routing and parasitics clean, top LVS waits for the partition's sign-off | sign-off, run P and top run B |
+| DRC, antennas | clean | partition clean; top `check_antennas` clean, top DRC and the strict antenna deck not finished | sign-off, run P and top run A |
+| scan shift, every chain of both levels | flushes | 8 of 8 (partition), 9 of 9 (top) | `scan_shift_sim.py` on the final netlists |
+| no control output unknown after reset | none | none | `four_state_sim.py` on the RTL and the final netlists |
 
 What is closed:
 
 - the specification, the interface contract and the review tables, including the
-  six cases of the second review (S1 to S6 in `doc/design_review.rst`)
-- the RTL of both levels at full size, frozen (`doc/spec.rst`): the host lock
-  (`HOST_LOCK`, 0x4007) and the outcome-unknown ring response are its last changes
-- benches of both levels: partition 12 runs, top 9 runs, all passing; coverage
-  of lines and branches at least 97.5% on both levels; mutants 30 of 30 and 18 of
-  20 (partition), 29 of 30 and 18 of 20 (top)
+  six cases of the second review (S1 to S6 in `doc/design_review.rst`); the
+  specification gives the partition outline at 52% utilisation and the top's die
+  as laid out
+- the RTL of both levels at full size, frozen at commit `9abf9b6`
+  (`doc/spec.rst`): the host lock (`HOST_LOCK`, 0x4007) and the outcome-unknown
+  ring response are its last changes, and no change has been made since
+- benches of both levels: partition 12 runs, top 9 runs, all passing on the RTL;
+  coverage of lines and branches at least 97.5% on both levels; mutants 30 of 30
+  and 18 of 20 (partition), 29 of 30 and 18 of 20 (top)
 - the partition's flow from synthesis to GDS and views: floorplan, grid, scan,
   placement, clock tree with the gated branches balanced, global route with
   repair, detailed route, antennas, fill, two ECO rounds on extracted parasitics
   with an open-net stage after each, extraction per corner, GDS merge, LEF and
-  one Liberty per corner
-- on run N, sign-off passes design, size, structure, bench, coverage, mutants,
-  gatesim, crossings, equivalence, placement, macros, grid, antenna, DRC, power,
-  IR, corners, clocks, electrical, sdc, constrained and exceptions
-- own scripts: `scripts/four_state_sim.py` (passes on the RTL, also in CI),
-  `scripts/flat_timing.py`, `scripts/check_top_floorplan.py`,
-  `scripts/scan_shift_sim.py`, `scripts/check_clock_rule.py`,
-  `scripts/check_floorplan.py`, `scripts/open_nets.py`, each seen failing on a
-  bad input (`runs/own_checks.rst`)
+  one Liberty per corner, each written in a session of its own
+- the top's flow from synthesis to GDS: floorplan with fences, grid, scan with
+  lockup latches, placement, a clock tree from the spine centre, global route
+  with repair, detailed route with antenna rounds and fill, final database,
+  extraction per corner, GDS with the partitions merged and checked
+- on run P, sign-off passes 22 checks, among them routing, parasitics, LVS, DRC,
+  antennas, gatesim, equivalence, crossings, clocks, power and IR; on the top,
+  placement, macros, grid, routing, antennas, parasitics, crossings, structure,
+  power, IR, corners, sdc, constrained and exceptions pass
+- own scripts, each seen failing on a bad input (`runs/own_checks.rst`), all run
+  on the final data: `four_state_sim.py` and `scan_shift_sim.py` pass on both
+  levels' final netlists, `check_top_floorplan.py` passes on the top's final
+  database, `flat_timing.py` and `check_clock_rule.py` run and fail (below)
 
 What is open, with the rows of `signoff/pending`:
 
-- partition setup at the slow corner, -0.14 ns on 7 paths from the `reg_valid`
-  port (3.6 ns input budget) to `u_regs`; a third ECO round was not run
-- 399 signal nets without wires on run N, which fail routing, parasitics and LVS.
-  Nets that the ECO created before the incremental global route started got no
-  guides. The ECO and the open-net stage now make every changed net again within
-  the incremental route, and `flow/extract.tcl` lists nets without wires, which
-  `scripts/open_nets.py` counts as open (it missed them on run N). Run P
-  applies this fix to run N's second round: every one of 47,964 nets is routed
-  and none is open in the flow's extraction, and setup reads -0.21 ns on 45
-  endpoints there. Run P has no sign-off run yet
-- the `rtl` check pairs the registers of three `u_curves` arrays wrongly, because
-  synthesis names each per-channel array as one register (`p5_one[0]` holds all
-  18 bits); the naming is to be fixed with the next netlist, and gatesim passes
-- the partition's clock skew (0.53 ns) and the trunk rule (134 of 647 nets)
-- the top's detailed route, final database, GDS, sign-off, flat timing on final
-  data and the top's IR drop; the top's layout scripts in `flow/top_*.tcl` and
-  `mk/top.mk` reach global route with 0 overflow, setup +0.09 ns and hold
-  +0.05 ns, and its detailed route was converging (483 markers after four
-  passes) at this landing
+- partition setup, -0.21 ns on 45 paths from the `reg_valid` port. The write
+  strobe `reg_valid & reg_ready` reaches the 162 coefficient clock-gate enables
+  in the same cycle, and those gates are clocked about 0.5 ns before the
+  registers from which the 3.6 ns port budget counts. A third ECO round (run R)
+  gained nothing. The enables need a registered term, an RTL change with a full
+  layout run after it
+- top setup, -1.67 ns on 679 paths, and 508 slew misses: register-port nets that
+  detour round a partition where the channel mouths are full, and weak drivers on
+  long solver nets. The top's ECO stage (`make top-eco`) repairs them on the
+  extracted parasitics, but the detailed route of its changes has not yet come
+  out clean, so the chain to GDS leaves it out
+- the `rtl` check: on the partition, synthesis names each per-channel array of
+  `u_curves` as one register; on the top, synthesis recodes the solver
+  sequencer's state machines, so 491 registers do not pair. Both need a new
+  netlist with the synthesis fixed, and a layout run
+- top gatesim: the top bench judges the video outputs from the first clock edge,
+  before the reset has acted, which a random gate-level start breaks (3 errors a
+  run); the checker is to wait for the reset
+- `equiv` and `rtl` list the partitions' 32 `scan_in` pins as differing macro
+  inputs, because `[[inserted]]` takes only the top's ports (a `tool:` row;
+  `scan_shift_sim.py` shows the chains in its place)
+- the partition's clock skew (0.53 ns), the flat skew (0.78 ns), the trunk rule
+  (135 of 647 nets), the top's clock slew on two bus-stage pins, the flat hold
+  miss of 16 ps on three scan-data endpoints
+- the top's DRC (its sign-off run was still in DRC at this landing) and the
+  kit's stricter antenna deck on the top's GDS (not finished); the top's LVS
+  and `levels` wait for the partition's sign-off
 - known weaknesses: the benches take about 45 s under `signoff` against the 40 s
   aim (the Verilator build takes most of it); the top bench's port-sharing tie is
   found at one measured offset and moves if the crossing's timing changes; the

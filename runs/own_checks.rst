@@ -49,6 +49,12 @@ recorded here. The sign-off command's own checks are not in this list.
    * - ``flow/gds.py``
      - a DEF without routes, and the merge with the technology LEF left out
      - exit 1, 329,301 signal vias missing in the second case
+   * - ``flow/top_gds.py``
+     - top run B's DEF merged against a copy of the partition LEF with the
+       ``clk`` pin moved to the west edge, as a wrong flip would put it
+     - exit 1, "u_corr0 (N) has its clk label ... off the pin"; before the fix
+       in this landing the check also failed on the correct merge, because it
+       moved the label as a vector
    * - ``scripts/open_nets.py``
      - the extracted parasitics of run L, whose ECO left clock trunks open
      - "38 of 47675 nets open", exit 1, the same 38 nets that sign-off's

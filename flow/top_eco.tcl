@@ -2,6 +2,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] signoff_libs.tcl]
+source [file join [file dirname [info script]] route_again.tcl]
+source [file join [file dirname [info script]] top_guides.tcl]
 set_thread_count $thread_count
 
 define_corners slow fast
@@ -82,6 +84,23 @@ repair_design
 repair_timing -setup -skip_last_gasp
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
+
+# New cells that land in a fence join its group, or legalisation would push them out of it
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]
+          && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
 
 # Only new and resized cells move in legalisation, so the wires of the rest stay valid
 set locked {}
@@ -93,11 +112,29 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set unlocked [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set unlocked [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Largest legalisation moves
+set moves {}
+dict for {name location} $unlocked {
+  lassign $location x y
+  lassign [[$block findInst $name] getLocation] new_x new_y
+  lappend moves [list [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}] $name $x $y]
+}
+foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 4] {
+  lassign $move distance name x y
+  puts [format "eco: %s moved %.1f um from (%.1f, %.1f)" $name $distance [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
 
 # Wires of every net whose cells changed
 set changed_nets [dict create]
@@ -124,47 +161,77 @@ set clock_changes [lsearch -all -inline [lmap net [dict values $changed_nets] {$
 if {[llength $clock_changes] > 0} {
   utl::error FLW 80 "[llength $clock_changes] clock nets changed in the repair"
 }
+
+# The global router learns of pin changes only while an incremental route runs, and the repair
+# came before it. A net that only had a pin connected again kept the router's old pins, so its
+# guides led to a removed buffer's place and missed its new loads (335 nets on the first run, and
+# 162 new nets had no guides at all). Each changed net is therefore made again within the route.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
 global_route -start_incremental
+set changed_names [dict keys $changed_nets]
 dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  make_net_again $net
 }
-puts "eco: [dict size $changed_nets] nets routed again"
-global_route -end_incremental
+puts "eco: [llength $changed_names] nets routed again"
 
-# Detailed routing, antennas and fill
-set diode_cell sg13g2_antennanp
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Left at the default of 50 congestion iterations, the incremental route spent over half an hour
+# ripping up nets in the spine, clock nets among them. The detailed router clears what little
+# overflow the shorter run leaves.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+check_guides [lmap name $changed_names {$block findNet $name}]
+
+# Detailed routing
+# A pass over the whole die costs several minutes, so the router stops early. Nets that it
+# leaves in markers lose their wires and are routed again from their guides.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set route_args [list -output_drc $report_dir/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  incr antenna_rounds
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 20
-  check_placement -verbose
-  detailed_route {*}$route_args
+set drc_report $report_dir/5_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+set cleanup_passes 0
+while {[drt::detailed_route_num_drvs] > 0 && $cleanup_passes < 3} {
+  incr cleanup_passes
+  set marker_nets [dict create]
+  set report_file [open $drc_report]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $report_file]] {
+    foreach source $sources {
+      set net [$block findNet [string range $source 4 end]]
+      if {[string match net:* $source] && $net ne "NULL" && ![$net isSpecial]} {
+        dict set marker_nets [$net getName] $net
+      }
+    }
+  }
+  close $report_file
+  puts "eco: cleanup pass $cleanup_passes, [drt::detailed_route_num_drvs] markers on [dict size $marker_nets] nets"
+  foreach net [dict values $marker_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
 }
-filler_placement $fill_cells
+
+# Antennas and fill
+# The routed database is kept first, because an hour of routing went with the session when the
+# antenna repair stopped. That repair reroutes the diodes' nets globally, and the overflow that
+# the incremental route left stopped it (GRT-0232), so it too accepts congestion.
+write_db $build_dir/5_eco_routed.odb
+set diode_cell sg13g2_antennanp
+set antenna_rounds 0
+while {[drt::detailed_route_num_drvs] == 0 && [check_antennas] > 0 && $antenna_rounds < 3} {
+  incr antenna_rounds
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 20 -allow_congestion
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supply_pins
-foreach inst $clock_cells {
-  $inst setDoNotTouch 0
-}
 
 set violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $report_dir/5_eco_antennas.rpt]
-puts "eco: $violations routing violations, $antenna_violations antenna violations"
+puts "eco: $violations routing violations, $antenna_violations antenna violations, $cleanup_passes cleanup passes, $antenna_rounds antenna rounds"
 if {$violations > 0} {
-  utl::error FLW 50 "$violations routing violations remain, see $report_dir/5_eco_drc.rpt"
+  utl::error FLW 50 "$violations routing violations remain, see $drc_report"
 }
 if {$antenna_violations > 0} {
   utl::error FLW 51 "$antenna_violations antenna violations remain, see $report_dir/5_eco_antennas.rpt"

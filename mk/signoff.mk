@@ -41,6 +41,7 @@ check-own:
 	$(call own_check,scan_shift_top,timeout 3h python3 scripts/scan_shift_sim.py $(TOP)/6_final.v $(CORR)/6_final.v --top cmc_top --clocks clk ring_clk --cycles $(TOP_SHIFT_CYCLES) --model $(SRAM_MODELS))
 	$(call own_check,flat_timing,timeout 4h python3 scripts/flat_timing.py --top-netlist $(TOP)/6_final.v --corr-netlist $(CORR)/6_final.v --top-spef '$(TOP)/6_final_{corner}.spef' --corr-spef '$(CORR)/6_final_{corner}.spef' --jobs 3 --out $(OWN_LOGS)/flat_timing)
 	$(call own_check,top_floorplan,timeout 10m openroad -python -exit scripts/check_top_floorplan.py $(TOP)/6_final.odb $(CORR)/3_global.odb)
+	$(call own_check,strict_antenna,timeout 4h python3 scripts/strict_antenna.py $(TOP)/6_final.gds cmc_top --out $(OWN_LOGS)/strict_antenna)
 	$(call own_check,clock_rule,timeout 10m openroad -python -exit scripts/check_clock_rule.py $(CORR)/6_final.odb)
 	@if [ -f $(OWN_LOGS)/failed ]; then echo "check-own: FAIL"; exit 1; fi
 	@echo "check-own: PASS"

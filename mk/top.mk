@@ -6,7 +6,7 @@ CORR_VIEWS ?= $(CORR)/handoff
 CORR_VIEW_FILES = $(CORR_VIEWS)/cmc_corr.lef $(CORR_VIEWS)/cmc_corr_slow.lib $(CORR_VIEWS)/cmc_corr_fast.lib
 TOP_OPENROAD_ENV = DESIGN=cmc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORR_VIEWS=$(CORR_VIEWS) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-png
+.PHONY: top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-antenna top-png
 
 # Floorplan, fences, pins and scan flops
 $(TOP)/2_floorplan.digest: $(TOP)/1_synth.v FORCE
@@ -74,9 +74,8 @@ $(TOP)/5_eco.odb: $(TOP)/5_eco.digest
 top-eco: $(TOP)/5_eco.odb
 
 # Final database, DEF, netlist, parasitics per corner, and timing in func at slow and fast
-# The final stage reads the detailed route. The ECO stage above (top-eco) repaired timing on the
-# extracted parasitics, but the detailed route of its changed nets did not converge (56 to 96
-# markers through 49 passes), so it stays out of the chain to GDS until it routes clean.
+# The final stage reads the detailed route. The ECO stage above (top-eco) stays out of the chain to
+# GDS until it has routed clean with its antenna rounds.
 TOP_FINAL_INPUT := $(TOP)/5_route.odb
 
 $(TOP)/6_final.digest: $(TOP_FINAL_INPUT) FORCE
@@ -97,6 +96,12 @@ $(TOP)/6_final.gds: $(TOP)/6_gds.digest
 	timeout $(TIMEOUT) python3 flow/top_gds.py $(TOP) $(CORR_VIEWS)/cmc_corr.lef $(CORR_GDS) 2>&1 | tee $(TOP)/logs/6_gds.log
 
 top-gds: $(TOP)/6_final.gds
+
+# The kit's antenna deck with no diode counted, on the top's GDS
+$(TOP)/strict_antenna/antenna.lyrdb: $(TOP)/6_final.gds scripts/strict_antenna.py
+	timeout 4h python3 scripts/strict_antenna.py $< cmc_top --out $(TOP)/strict_antenna
+
+top-antenna: $(TOP)/strict_antenna/antenna.lyrdb
 
 # Layout picture of the top from its GDS, partitions and SRAMs included
 $(TOP)/top.png: $(TOP)/6_final.gds scripts/gds_png.py

@@ -55,6 +55,10 @@ recorded here. The sign-off command's own checks are not in this list.
      - exit 1, "u_corr0 (N) has its clk label ... off the pin"; before the fix
        in this landing the check also failed on the correct merge, because it
        moved the label as a vector
+   * - ``scripts/strict_antenna.py``
+     - top run A's report with one cumulative ratio raised from 200.4 to 250,
+       and a missing report
+     - "10 failing", exit 1; "is missing", exit 1
    * - ``scripts/open_nets.py``
      - the extracted parasitics of run L, whose ECO left clock trunks open
      - "38 of 47675 nets open", exit 1, the same 38 nets that sign-off's

@@ -38,6 +38,7 @@ Stages
    * - ECO on extracted parasitics
      - repair reached -0.04 ns, but the route of its 1,200 changed nets stayed at
        22 to 169 markers through 49 passes; stopped, not in the chain to GDS
+       (cause and later runs below)
    * - final, GDS
      - 157,660 cell instances, 285,057 signal vias, four partitions placed and
        mirrored as in the DEF
@@ -61,6 +62,30 @@ the path from ``u_corr3/reg_ready`` to ``u_regs/commit_pending[3]`` misses by
 0.12 pF, 1.57 ns), which the global route's estimate had put shorter. The ECO's
 repair shows that resizing and 78 buffers would recover nearly all of it, so the
 open work is a route of the ECO's changes that converges.
+
+Why the top's ECO did not route
+-------------------------------
+
+Routed for six passes in a scratch session, the first ECO's placement ended with
+62 markers, all Metal1 shorts of four nets that ran straight through ``u_corr1``
+and ``u_corr3``. Their guides still ended where a buffer that the repair had
+removed used to stand, because the repair came before the incremental global
+route and a pin connected again did not tell the router of the new pin list. On
+that database 335 nets had pins outside their guides and 162 new nets had none.
+The stage now makes every changed net again while the incremental route runs,
+as the partition's ECO does, and ``flow/top_guides.tcl`` stops it when a pin lies
+more than two gcells from its net's guides (570 pins on the first ECO's
+database, none on the new one). The incremental route runs 10 congestion
+iterations, since with the default 50 it was still ripping up spine nets after
+33 minutes and took the double-width rule off six clock nets.
+
+The last run with these changes routed the 1,183 changed nets to 0 markers in
+nine passes (20,305 markers after the first, 61 minutes in all), with the routed
+wire length up from 5,068 to 5,501 mm. Its first antenna round then stopped on
+GRT-0232 (congestion too high), so it wrote no database and its timing is not
+known. The stage now saves the routed database before the antenna rounds and
+lets the antenna repair run into congestion; that version was started at this
+landing.
 
 Scan-out buffer names
 ---------------------

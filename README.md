@@ -62,7 +62,7 @@ coverage and mutant figures come from commit `4fbe9c7` and the sign-off runs.
 | power | none | partition 50.07 mW, top 254.2 mW on the workload | sign-off `power` |
 | clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 135 of 647 nets fail, missed | run P, `check_clock_rule.py` |
 | routing, LVS, parasitics | clean | partition clean; top routing and parasitics clean, top LVS waits for the partition's sign-off | sign-off, run P and top run B |
-| DRC, antennas | clean | partition clean; top `check_antennas` clean, top DRC and the strict antenna deck not finished | sign-off, run P and top run A |
+| DRC, antennas | clean | partition clean; top `check_antennas` clean, and the kit's deck with no diode counted finds 30 items at ratios of 200.4 to 200.9 (up to 220 may stand); top DRC not finished | sign-off, run P and top run A; `strict_antenna.py` |
 | scan shift, every chain of both levels | flushes | 8 of 8 (partition), 9 of 9 (top) | `scan_shift_sim.py` on the final netlists |
 | no control output unknown after reset | none | none | `four_state_sim.py` on the RTL and the final netlists |
 
@@ -94,7 +94,8 @@ What is closed:
 - own scripts, each seen failing on a bad input (`runs/own_checks.rst`), all run
   on the final data: `four_state_sim.py` and `scan_shift_sim.py` pass on both
   levels' final netlists, `check_top_floorplan.py` passes on the top's final
-  database, `flat_timing.py` and `check_clock_rule.py` run and fail (below)
+  database, `strict_antenna.py` passes on the top's GDS, `flat_timing.py` and
+  `check_clock_rule.py` run and fail (below)
 
 What is open, with the rows of `signoff/pending`:
 
@@ -107,8 +108,12 @@ What is open, with the rows of `signoff/pending`:
 - top setup, -1.67 ns on 679 paths, and 508 slew misses: register-port nets that
   detour round a partition where the channel mouths are full, and weak drivers on
   long solver nets. The top's ECO stage (`make top-eco`) repairs them on the
-  extracted parasitics, but the detailed route of its changes has not yet come
-  out clean, so the chain to GDS leaves it out
+  extracted parasitics (-0.04 ns in its own estimate). Its first runs routed the
+  changed nets with stale guides, which left Metal1 shorts through two
+  partitions; every changed net is now made again within the incremental route,
+  and `flow/top_guides.tcl` stops the stage when a pin lies outside its net's
+  guides. Its last run reached 0 markers and then stopped in antenna repair on
+  congestion (GRT-0232), so the chain to GDS still leaves the ECO out
 - the `rtl` check: on the partition, synthesis names each per-channel array of
   `u_curves` as one register; on the top, synthesis recodes the solver
   sequencer's state machines, so 491 registers do not pair. Both need a new
@@ -122,8 +127,9 @@ What is open, with the rows of `signoff/pending`:
 - the partition's clock skew (0.53 ns), the flat skew (0.78 ns), the trunk rule
   (135 of 647 nets), the top's clock slew on two bus-stage pins, the flat hold
   miss of 16 ps on three scan-data endpoints
-- the top's DRC (its sign-off run was still in DRC at this landing) and the
-  kit's stricter antenna deck on the top's GDS (not finished); the top's LVS
+- the top's DRC: in top run A's whole run, the kernel stopped three parts of the
+  deck for want of memory (each takes 10 to 15 GB, with other runs beside it),
+  and a DRC-only run on top run B was still going at this landing; the top's LVS
   and `levels` wait for the partition's sign-off
 - known weaknesses: the benches take about 45 s under `signoff` against the 40 s
   aim (the Verilator build takes most of it); the top bench's port-sharing tie is
@@ -150,7 +156,8 @@ Stages of the partition, each redone when the content of its inputs changes:
 `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`,
 `route`, `eco` (two ECO rounds, each followed by the open-net stage), `final`,
 `gds`, `views`; the top's are `top-floorplan`, `top-place`, `top-cts`,
-`top-global-route`, `top-route`, `top-final`, `top-gds`. `make signoff` rebuilds every level to
+`top-global-route`, `top-route`, `top-final`, `top-gds`, `top-antenna` and `top-png`, with
+`top-eco` beside the chain. `make signoff` rebuilds every level to
 GDS and runs sign-off on both and the own checks; `make check-own` runs the own
 checks on the results that exist. `build/` holds every result and is never
 committed.

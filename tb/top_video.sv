@@ -346,12 +346,17 @@
 
   // Checkers: every valid output is the expected pixel exactly LATENCY edges after its input
 
+  // A gate-level run starts from random states, so no output is judged before the reset has acted
+  bit reset_seen = 1'b0;
+
   always @(negedge clk) begin
     int unsigned now;
     pixel_t head;
     now = clk_cycle;
+    if (!rst_n)
+      reset_seen = 1'b1;
 
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES && reset_seen; lane++) begin
       if (!rst_n) begin
         expect_q[lane].delete();
         sof_in_q[lane].delete();

@@ -118,9 +118,12 @@ What is open, with the rows of `signoff/pending`:
   `u_curves` as one register; on the top, synthesis recodes the solver
   sequencer's state machines, so 491 registers do not pair. Both need a new
   netlist with the synthesis fixed, and a layout run
-- top gatesim: the top bench judges the video outputs from the first clock edge,
-  before the reset has acted, which a random gate-level start breaks (3 errors a
-  run); the checker is to wait for the reset
+- top gatesim: the top bench judged the video outputs from the first clock edge,
+  before the reset had acted, which a random gate-level start broke (3 errors a
+  run on top run B). The video checker now waits for the first reset, and 17 of
+  18 gate-level runs pass; on the synthesised netlist, the `bus` run from one
+  random start loses a pixel of lane 2 just after the power-on release (not yet
+  diagnosed, the final netlist passes every run)
 - `equiv` and `rtl` list the partitions' 32 `scan_in` pins as differing macro
   inputs, because `[[inserted]]` takes only the top's ports (a `tool:` row;
   `scan_shift_sim.py` shows the chains in its place)

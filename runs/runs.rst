@@ -204,6 +204,14 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0
      - as run A
      - :doc:`top_layout_a`, ``signoff_top_b.txt``
+   * - C
+     - run A's route with the top's ECO, routed, stopped in its antenna round
+     - -23 (89 open clock nets)
+     -
+     - +0.17 slow, +0.01 fast
+     -
+     - 0 (router), 89 open clock nets
+     - :doc:`top_layout_a`
 
 Surviving mutants
 -----------------

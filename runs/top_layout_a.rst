@@ -84,8 +84,18 @@ nine passes (20,305 markers after the first, 61 minutes in all), with the routed
 wire length up from 5,068 to 5,501 mm. Its first antenna round then stopped on
 GRT-0232 (congestion too high), so it wrote no database and its timing is not
 known. The stage now saves the routed database before the antenna rounds and
-lets the antenna repair run into congestion; that version was started at this
-landing.
+lets the antenna repair run into congestion.
+
+That version (run C) routed the same way to 0 markers and saved
+``5_eco_routed.odb``. Extracted, it has 89 open nets, every one a clock net of
+the top's tree (``clknet_3_0_0_clk_regs``, the solver's register-file gates and
+two video-lane branches among them), and timing reads -23 ns, which only shows
+the open clocks. This is the trap that the partition met on runs K to M: a
+detailed route that reads the trunks' wires from the database drops long
+segments of nets with a non-default rule and reports no violation. The
+partition's ECO routes every such net anew in each later route and follows with
+the open-net stage (``route_trunks_anew`` and ``mk/eco.mk``); the top's ECO does
+neither yet. Run C was stopped in its antenna round.
 
 Scan-out buffer names
 ---------------------

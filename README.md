@@ -112,8 +112,10 @@ What is open, with the rows of `signoff/pending`:
   changed nets with stale guides, which left Metal1 shorts through two
   partitions; every changed net is now made again within the incremental route,
   and `flow/top_guides.tcl` stops the stage when a pin lies outside its net's
-  guides. Its last run reached 0 markers and then stopped in antenna repair on
-  congestion (GRT-0232), so the chain to GDS still leaves the ECO out
+  guides. Its last run (top run C) routed the changes to 0 markers, but 89 clock
+  nets came out open, as on the partition before its trunks were routed anew in
+  each later route; the top's ECO needs that step and the open-net stage, so the
+  chain to GDS still leaves it out
 - the `rtl` check: on the partition, synthesis names each per-channel array of
   `u_curves` as one register; on the top, synthesis recodes the solver
   sequencer's state machines, so 491 registers do not pair. Both need a new

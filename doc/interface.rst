@@ -185,8 +185,10 @@ order.
      - ``reg_rvalid`` from edge n+1
    * - read of ``STATS_MEM`` from the macro
      - ``reg_rvalid`` from edge n+3, up to n+9 while a segment update holds the macro
-   * - write of a register
+   * - write of a register other than a matrix or knot coefficient
      - takes effect on edge n
+   * - write of ``MATRIX``, ``KNOT_X``, ``KNOT_Y`` or ``KNOT_SLOPE``
+     - the shadow copy takes it on edge n+1
    * - write of ``STATS_MEM``
      - ``reg_ready`` stays low until the macro write is done (about 2 cycles for a
        low half, up to 8 for a high half)
@@ -390,8 +392,11 @@ Outcomes when requests meet:
   pending: the commit waits for the next frame. If a commit was already pending,
   the copy happens on that edge and the new request stays pending for the next
   frame.
-* A shadow write on the same edge as the copy: the copy takes the value from
-  before the write, and the new value waits for the next commit.
+* A shadow write that takes effect on the same edge as the copy (a coefficient
+  write transferred on the edge before the copy): the copy takes the value from
+  before the write, and the new value waits for the next commit. A coefficient
+  write transferred on the copy edge itself takes effect one edge later and
+  waits for the next commit too.
 * ``COMMIT`` written while a commit is pending: no change.
 
 3D LUT writes

@@ -322,5 +322,26 @@ The RTL of both levels is frozen at commit ``9abf9b6``, which added the host
 lock and the outcome-unknown ring response, the last changes asked for by the
 second review. From then on CI also runs coverage. A later change to the RTL
 needs a reason from a report, a review or a failing test, and is listed here with
-that reason. None has been made since the freeze: the layout runs of both levels
-have called for no RTL change so far.
+that reason. Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``corr_regs``: matrix and knot shadow writes take effect one edge after
+       the transfer, from a registered strobe (``coef_write``); the interface
+       contract gives the new edge and the commit rule that follows from it
+     - Run P's sign-off of ``cmc_corr`` (setup in ``func``, slow corner): 45
+       paths from the ``reg_valid`` port missed by up to 0.21 ns. The write
+       strobe ``reg_valid & reg_ready`` reached the enables of the 162
+       coefficient clock gates in the same cycle, and those gates are clocked
+       about 0.5 ns before the registers from which the 3.6 ns port budget
+       counts. Two ECO rounds and a third (run R) left the miss. A request may
+       be withdrawn before its transfer, so ``reg_valid`` cannot leave the
+       strobe; the strobe is registered instead
+
+The synthesis script changed with it (not the RTL): register arrays are mapped
+to one register a word before synthesis, and state machines keep their RTL
+encoding, so that every register of the netlist pairs with one of the RTL in
+sign-off's ``rtl`` check.

@@ -47,9 +47,17 @@ foreach module [split [tee -q -s result.string select -list-mod A:top %n] "\n"] 
 }
 scratchpad -set flatten.separator /
 
+# Register arrays become one register a word before synthesis, named array[word]. Left to the
+# memory passes, arrays written on one edge are merged into a single wide word named after word 0,
+# whose bits then pair with no register of the RTL.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis
-# Without the generic ABC pass (-noabc) the Kogge-Stone carry trees reach the delay mapping intact
-synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+# Without the generic ABC pass (-noabc) the Kogge-Stone carry trees reach the delay mapping intact.
+# State machines keep their RTL encoding (-nofsm), so that every state register pairs with the RTL's.
+synth -top $design -flatten -noabc -nofsm -booth -extra-map +/choices/kogge-stone.v
 
 # Register names survive mapping for the equivalence proofs
 opt_clean -purge

@@ -1,8 +1,10 @@
 // Register port of the partition. A request is captured in the cycle in which
 // reg_valid first shows it and reg_ready rises one cycle later, so every write
-// lands on the transfer edge from registered, pre-decoded fields. The matrix and
-// curve coefficients are held as shadow and active copies, and a pending commit
-// copies the shadow set on the frame start edge of P0.
+// lands from registered fields. Control registers take a write on the transfer
+// edge; matrix and knot coefficients take it one edge later, from a registered
+// strobe, so that no port input reaches their clock gates. The coefficients are
+// held as shadow and active copies, and a pending commit copies the shadow set
+// on the frame start edge of P0.
 module corr_regs #(
   parameter int KNOTS = 17
 ) (
@@ -68,6 +70,7 @@ module corr_regs #(
   logic        capture;
   logic        transfer;
   logic        write_strobe;
+  logic        coef_write;
 
   assign reg_ready    = (port_state == PORT_OFFER);
   assign transfer     = reg_valid & reg_ready;
@@ -129,6 +132,17 @@ module corr_regs #(
   assign knot_index   = req_addr[4:0];
   assign is_knot      = (req_addr[11:10] == 2'b00) & (req_addr[9:7] >= 3'd2) & (req_addr[9:7] <= 3'd4) & (knot_kind != 2'd3) & (knot_index < 5'(KNOTS));
   assign is_stats_mem = (req_addr[11:9] == 3'b100);
+
+  // Coefficient write, one edge after the transfer. The captured fields hold
+  // until the next capture, which comes one edge later at the earliest, and a
+  // read of a coefficient is transferred two edges after the write at the earliest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_write <= 1'b0;
+    end else begin
+      coef_write <= write_strobe & (is_matrix | is_knot);
+    end
+  end
 
   // Port sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,7 +283,7 @@ module corr_regs #(
 
     cmc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_strobe & is_matrix & (matrix_index == 4'(m)) | in_reset),
+      .enable      (coef_write & is_matrix & (matrix_index == 4'(m)) | in_reset),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
@@ -316,7 +330,7 @@ module corr_regs #(
       logic [9:0]  y_active;
       logic [11:0] slope_active;
 
-      assign selected = write_strobe & is_knot & (knot_channel == 2'(c)) & (knot_index == 5'(k));
+      assign selected = coef_write & is_knot & (knot_channel == 2'(c)) & (knot_index == 5'(k));
 
       cmc_clock_gate u_x_gate (
         .clk         (clk),

@@ -40,7 +40,8 @@ if {[llength $open_nets] > 0} {
   foreach net $open_nets {
     make_net_again $net
   }
-  global_route -end_incremental
+  # The top's global route keeps some overflow in the spine, which would stop an incremental route
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion
 
   route_trunks_anew
   route_and_fill $opens_output

@@ -57,7 +57,7 @@ proc route_and_fill {stage} {
   set antenna_rounds 0
   while {[check_antennas] > 0 && $antenna_rounds < 3} {
     incr antenna_rounds
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 20 -allow_congestion
     check_placement -verbose
     detailed_route {*}$route_args
   }

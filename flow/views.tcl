@@ -8,23 +8,32 @@ set sram_typ_libs {}
 foreach master [list $lut_master $stats_master] {
   lappend sram_typ_libs $kit_views/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
-set handoff_dir $build_dir/handoff
+# Early views come from the tree database with estimated wires, so that the top can start
+# before the partition is routed. They are replaced by the final views before the top's ECO.
+set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+set handoff_dir [expr {$view_source eq "6_final" ? "$build_dir/handoff" : "$build_dir/handoff_$view_source"}]
 file mkdir $handoff_dir
 
 # One corner a session
 # With several corners loaded, every model gets the slow corner's clock-to-output, which would
 # hide hold misses at the top.
 read_timing_views $corner
-read_db $build_dir/6_final.odb
+read_db $build_dir/$view_source.odb
 
 # Constraints without the clock port's driving cell
 # write_timing_model adds that cell's delay to every arc, and the top drives the pin itself.
 # scan_en stays free (no SIGNOFF_MODE), so that the model keeps the shift paths too.
 set ::clock_tree_built 1
 set ::writing_views 1
-read_spef $build_dir/6_final_$corner.spef
-read_constraints
-read_spef $build_dir/6_final_$corner.spef
+if {$view_source eq "6_final"} {
+  read_spef $build_dir/6_final_$corner.spef
+  read_constraints
+  read_spef $build_dir/6_final_$corner.spef
+} else {
+  read_constraints
+  set_wire_estimates
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -42,4 +42,18 @@ $(HANDOFF)/cmc_corr_slow.lib $(HANDOFF)/cmc_corr.lef $(HANDOFF)/cmc_corr.v $(HAN
 
 views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/cmc_corr_$(corner).lib) $(HANDOFF)/cmc_corr.lef
 
-.PHONY: route final gds views
+# Early views from the tree database, for a top that starts before the partition is routed
+EARLY := $(CORR)/handoff_4_cts
+
+$(CORR)/4_views.digest: $(CORR)/4_cts.odb FORCE
+	$(call digest,$< flow/views.tcl flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON))
+
+$(EARLY)/cmc_corr_%.lib: $(CORR)/4_views.digest
+	$(OPENROAD_ENV) VIEW_SOURCE=4_cts CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(CORR)/logs/4_views_$*.log
+
+$(EARLY)/cmc_corr_slow.lib $(EARLY)/cmc_corr.lef $(EARLY)/cmc_corr.v $(EARLY)/cmc_corr.sdc &: $(CORR)/4_views.digest
+	$(OPENROAD_ENV) VIEW_SOURCE=4_cts CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(CORR)/logs/4_views_slow.log
+
+early-views: $(foreach corner,$(VIEW_CORNERS),$(EARLY)/cmc_corr_$(corner).lib) $(EARLY)/cmc_corr.lef
+
+.PHONY: route final gds views early-views

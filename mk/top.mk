@@ -71,12 +71,31 @@ $(TOP)/5_eco.odb: $(TOP)/5_eco.digest
 	$(TOP_OPENROAD_ENV) $(OPENROAD) flow/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_extract.log
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
 
-top-eco: $(TOP)/5_eco.odb
+# Open nets of the ECO's route, routed again until extraction finds none
+TOP_OPENS_PASSES := 4
+
+$(TOP)/5_opens.digest: $(TOP)/5_eco.odb FORCE
+	$(call digest,$< flow/top_extract.tcl flow/reroute_opens.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+
+$(TOP)/5_opens.odb: $(TOP)/5_opens.digest
+	cp $(TOP)/5_eco.odb $(TOP)/5_opens_work.odb
+	for pass in $$(seq $(TOP_OPENS_PASSES)); do \
+	  $(TOP_OPENROAD_ENV) EXTRACT_INPUT=5_opens_work EXTRACT_DIR=opens $(OPENROAD) flow/top_extract.tcl > $(TOP)/logs/5_opens_extract_$$pass.log 2>&1; \
+	  if python3 scripts/open_nets.py $(TOP)/opens/nominal.spef --unrouted $(TOP)/opens/unrouted_nets.txt --list $(TOP)/opens/open_nets.txt --fail \
+	      | tee $(TOP)/logs/5_opens_check_$$pass.log | tail -1; then \
+	    mv $(TOP)/5_opens_work.odb $(TOP)/5_opens.odb; \
+	    exit 0; \
+	  fi; \
+	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens_work OPENS_OUTPUT=5_opens_work OPENS_LIST=opens/open_nets.txt \
+	    $(OPENROAD) flow/reroute_opens.tcl > $(TOP)/logs/5_opens_reroute_$$pass.log 2>&1; \
+	done; \
+	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens/open_nets.txt"; \
+	exit 1
+
+top-eco: $(TOP)/5_opens.odb
 
 # Final database, DEF, netlist, parasitics per corner, and timing in func at slow and fast
-# The final stage reads the detailed route. The ECO stage above (top-eco) stays out of the chain to
-# GDS until it has routed clean with its antenna rounds.
-TOP_FINAL_INPUT := $(TOP)/5_route.odb
+TOP_FINAL_INPUT := $(TOP)/5_opens.odb
 
 $(TOP)/6_final.digest: $(TOP_FINAL_INPUT) FORCE
 	$(call digest,$< $(CORR_VIEW_FILES) flow/top_final.tcl flow/top_clock.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)

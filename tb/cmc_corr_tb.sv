@@ -112,6 +112,9 @@ module cmc_corr_tb;
   int stats_pitch_y = 0;
   logic [15:0] stats_size = 16'h0003;
   logic [15:0] stats_grid = 16'h0011;
+  bit coefficient_due = 1'b0;
+  int coefficient_address = 0;
+  logic [15:0] coefficient_data = '0;
   int lut_index = 0;
   logic [15:0] lut_r = '0;
   logic [15:0] lut_g = '0;
@@ -223,6 +226,7 @@ module cmc_corr_tb;
   int resets_applied = 0;
   int commit_on_sof = 0;
   int write_on_copy = 0;
+  int write_before_copy = 0;
   int first_take_cycle = -1;
   int last_output_cycle = 0;
   int measured_latency = -1;
@@ -308,6 +312,7 @@ module cmc_corr_tb;
     identity_set();
     ctrl = 3'b100;
     commit_pending = 1'b0;
+    coefficient_due = 1'b0;
     stats_x0 = 0;
     stats_y0 = 0;
     stats_pitch_x = 0;
@@ -418,9 +423,14 @@ module cmc_corr_tb;
     endcase
   endfunction
 
-  function automatic void model_write(input int address, input logic [15:0] data);
+  function automatic bit is_coefficient(input int address);
     int channel;
     int knot;
+    return (address >= 'h020 && address < 'h029) || knot_field(address, channel, knot) != 0;
+  endfunction
+
+  // Matrix and knot writes are held here and reach the shadow copy on the next edge
+  function automatic void model_write(input int address, input logic [15:0] data);
     int word;
     if (address >= 'h800) begin
       word = (address - 'h800) >> 1;
@@ -468,17 +478,25 @@ module cmc_corr_tb;
         lut_write_cycle = cycle;
       end
       default: begin
-        if (address >= 'h020 && address < 'h029)
-          shadow_matrix[(address - 'h020) / 3][(address - 'h020) % 3] = int'($signed(data[11:0]));
-        else
-          case (knot_field(address, channel, knot))
-            1: shadow_knot_x[channel][knot] = int'(data[9:0]);
-            2: shadow_knot_y[channel][knot] = int'(data[9:0]);
-            3: shadow_knot_slope[channel][knot] = int'($signed(data[11:0]));
-            default: ;
-          endcase
+        coefficient_due = is_coefficient(address);
+        coefficient_address = address;
+        coefficient_data = data;
       end
     endcase
+  endfunction
+
+  function automatic void coefficient_write(input int address, input logic [15:0] data);
+    int channel;
+    int knot;
+    if (address >= 'h020 && address < 'h029)
+      shadow_matrix[(address - 'h020) / 3][(address - 'h020) % 3] = int'($signed(data[11:0]));
+    else
+      case (knot_field(address, channel, knot))
+        1: shadow_knot_x[channel][knot] = int'(data[9:0]);
+        2: shadow_knot_y[channel][knot] = int'(data[9:0]);
+        3: shadow_knot_slope[channel][knot] = int'($signed(data[11:0]));
+        default: ;
+      endcase
   endfunction
 
   // Statistics model
@@ -828,6 +846,7 @@ module cmc_corr_tb;
     pipe_entry_t entry;
     bit take_request;
     bit replaced_now;
+    int copies;
 
     if (cycle > WATCHDOG_CYCLES) begin
       $display("ERROR watchdog: run still going after %0d cycles", WATCHDOG_CYCLES);
@@ -889,11 +908,20 @@ module cmc_corr_tb;
 
     // P0 takes nothing until the reset synchroniser has let go
     entry = '{default: 0};
+    copies = commits_applied;
     if (vin_valid && cycle - release_cycle >= RELEASE_EDGES)
       entry = take_pixel();
     for (int i = LATENCY; i > 0; i--)
       stage[i] = stage[i - 1];
     stage[0] = entry;
+
+    // A coefficient write that lands with the copy misses it and waits for the next commit
+    if (coefficient_due) begin
+      if (commits_applied != copies)
+        write_before_copy++;
+      coefficient_write(coefficient_address, coefficient_data);
+      coefficient_due = 1'b0;
+    end
 
     // LUT address stage
     replaced_now = 1'b0;

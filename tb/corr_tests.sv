@@ -398,7 +398,7 @@ task automatic test_commit();
   logic [15:0] value;
   bit ok;
 
-  frames = 10;
+  frames = 13;
   video_pattern = PATTERN_DENSE;
   pixel_mode = PIXEL_EXTREME;
   write_random_set();
@@ -416,7 +416,7 @@ task automatic test_commit();
       reg_read_only('h001);
       reg_read_only('h002);
 
-      // shadow write on the edge of the copy
+      // matrix write transferred on the edge of the copy lands after it
       wait_frame_running(base, 2);
       reg_read_only('h001);
       reg_write_word('h001, 16'h0001);
@@ -444,7 +444,7 @@ task automatic test_commit();
       wait_frame_running(base, 6);
       reg_read_only('h001);
 
-      // knot write on the edge of the copy
+      // knot write transferred on the edge of the copy lands after it
       write_random_set();
       reg_write_word('h001, 16'h0001);
       reg_read_word('h143 + 'h80, value, ok);
@@ -460,15 +460,38 @@ task automatic test_commit();
       write_random_set();
       wait_frame_running(base, 9);
       reg_read_only('h001);
+
+      // matrix write transferred one edge before the copy lands with it, and the copy keeps the old value
+      reg_write_word('h001, 16'h0001);
+      reg_read_word('h024, value, ok);
+      reg_request_aligned(1'b1, 'h024, value ^ 16'h0155, 2);
+      wait_frame_running(base, 10);
+      reg_read_only('h024);
+      reg_read_only('h001);
+
+      // the same for a knot, and the next commit takes both new values
+      reg_write_word('h001, 16'h0001);
+      reg_read_word('h220, value, ok);
+      reg_request_aligned(1'b1, 'h220, value ^ 16'h0155, 2);
+      wait_frame_running(base, 11);
+      reg_read_only('h220);
+      reg_read_only('h001);
+      reg_write_word('h001, 16'h0001);
+      wait_frame_running(base, 12);
+      reg_read_only('h001);
     end
   join
   drain();
+  $display("COMMIT writes on a sof edge %0d, coefficient writes transferred on a copy edge %0d, landed on one %0d",
+           commit_on_sof, write_on_copy, write_before_copy);
   if (commit_on_sof < 2)
     report("fewer than two COMMIT writes landed on a sof edge");
   if (write_on_copy < 2)
-    report("fewer than two shadow writes landed on a copy edge");
-  if (commits_applied != 9)
-    report($sformatf("%0d commits applied, the run was built for 9", commits_applied));
+    report("fewer than two coefficient writes were transferred on a copy edge");
+  if (write_before_copy < 2)
+    report($sformatf("%0d coefficient writes landed on a copy edge, the run was built for 2", write_before_copy));
+  if (commits_applied != 12)
+    report($sformatf("%0d commits applied, the run was built for 12", commits_applied));
 endtask
 
 // Interlaced frames: commits land on field 0 only, statistics cover both fields

@@ -639,7 +639,7 @@ alone neither replays nor loses a request.
    * - ``rst_n`` alone
      - top and partition ``clk`` logic, top registers, solver, handshake flops of both sides
      - bus, ring forwarding, station
-     - ``clk`` logic from the second ``clk`` edge, held requests go on about five ``ring_clk`` cycles later
+     - ``clk`` logic samples from the third ``clk`` edge, held requests go on about five ``ring_clk`` cycles later
    * - ``ring_rst_n`` alone
      - station with its FIFO and held request, handshake flops of both sides
      - everything in ``clk``, including a partition access already under way

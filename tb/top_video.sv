@@ -196,9 +196,11 @@
       fail($sformatf("video still running after %0d cycles", limit));
   endtask
 
-  // In test mode a release takes effect at once, and no pixel after it may be lost
+  // The power-on release is judged like any other. The top's input registers stay in reset
+  // through the second clk edge after a release, so a field that opens at once loses its first
+  // pixels. In test mode a release takes effect at once, and no pixel after it may be lost.
   function automatic bit core_settling(input int unsigned sample_edge);
-    return !rst_n || (!test_mode && core_resets > 0 && sample_edge <= core_release_edge + RESET_SETTLE);
+    return !rst_n || (!test_mode && core_release_edge != 0 && sample_edge <= core_release_edge + RESET_SETTLE);
   endfunction
 
   // Field start: header from the file, or a synthetic one

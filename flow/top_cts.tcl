@@ -74,11 +74,22 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} {
     continue
   }
+  # Repair may have buffered a long latch output on its way to the partition
   set partition ""
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set partition [[$iterm getInst] getName]
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {$partition eq "" && [llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} {
+          set partition [$load getName]
+        } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm X] getNet]
+        }
+      }
     }
+    set nets $next
   }
   if {$partition eq ""} {
     utl::error FLW 70 "lockup latch [$inst getName] feeds no partition"

@@ -466,12 +466,21 @@ source $project_root/build/grade/clock_rules.tcl
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports test_mode]
+source $project_root/flow/top_detour.tcl
+estimate_parasitics -placement
+repair_design
+join_fences
+detailed_placement
+top_detour::run_all
 estimate_parasitics -placement
 repair_design
 set ::env(SIGNOFF_MODE) func
 read_constraints
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
+join_fences
+detailed_placement
+top_detour::run_all
 join_fences
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] signoff_libs.tcl]
 source [file join [file dirname [info script]] route_again.tcl]
 source [file join [file dirname [info script]] top_guides.tcl]
+source [file join [file dirname [info script]] top_detour.tcl]
 set_thread_count $thread_count
 
 define_corners slow fast
@@ -81,9 +82,12 @@ read_routed_parasitics
 # Slew comes first, since the global route stage left long register-port nets of u_regs and the
 # reset to the partitions over the 1 ns limit.
 repair_design
+top_detour::run_all
+repair_design
 repair_timing -setup -skip_last_gasp
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
+top_detour::run_all
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
 }

@@ -146,6 +146,12 @@ join_fences
 detailed_placement
 
 # Slew, capacitance and fanout
+source $project_root/flow/top_detour.tcl
+estimate_parasitics -placement
+repair_design
+join_fences
+detailed_placement
+top_detour::run_all
 estimate_parasitics -placement
 repair_design
 join_fences
@@ -154,6 +160,9 @@ detailed_placement
 # Setup at placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+join_fences
+detailed_placement
+top_detour::run_all
 join_fences
 detailed_placement
 optimize_mirroring

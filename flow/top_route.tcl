@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] signoff_libs.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
+source [file join [file dirname [info script]] top_detour.tcl]
 set_thread_count $thread_count
 
 set stage $::env(ROUTE_STAGE)
@@ -163,10 +164,11 @@ if {$stage eq "global"} {
 
   # Layers and capacity
   # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. The spine needs
-  # more of Metal3 than a partition does. Clock nets keep the trunk layers that the tree step set.
+  # more of Metal3 than a partition does: at 0.3 the spine's cut beside the solver kept 52 of
+  # horizontal overflow (top run D). Clock nets keep the trunk layers that the tree step set.
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
   set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal3 0.2
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 
@@ -197,9 +199,16 @@ if {$stage eq "global"} {
   utl::teeFileEnd
   global_route -start_incremental
   repair_design
+  join_fences
+  detailed_placement
+  top_detour::run_all
+  repair_design
   repair_timing -setup -skip_last_gasp
   remove_rebuffer_chains
   repair_timing -hold -hold_margin 0.05
+  join_fences
+  detailed_placement
+  top_detour::run_all
   join_fences
   detailed_placement
   check_placement -verbose

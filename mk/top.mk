@@ -27,7 +27,7 @@ top-floorplan: $(TOP)/2_pdn.odb
 
 # Placement, scan chains and repair at both corners
 $(TOP)/3_place.digest: $(TOP)/2_pdn.odb FORCE
-	$(call digest,$< flow/top_place.tcl flow/scan_stitch.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
+	$(call digest,$< flow/top_place.tcl flow/scan_stitch.tcl flow/top_detour.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.digest
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func $(OPENROAD) flow/top_place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
@@ -36,7 +36,7 @@ top-place: $(TOP)/3_place.odb
 
 # Clock trees and repair on them
 $(TOP)/4_cts.digest: $(TOP)/3_place.odb build/grade/clock_rules.tcl FORCE
-	$(call digest,$< flow/top_cts.tcl flow/top_clock.tcl build/grade/clock_rules.tcl $(TOP_SDC_INPUTS) $(COMMON))
+	$(call digest,$< flow/top_cts.tcl flow/top_clock.tcl flow/top_detour.tcl build/grade/clock_rules.tcl $(TOP_SDC_INPUTS) $(COMMON))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.digest
 	$(TOP_OPENROAD_ENV) $(OPENROAD) flow/top_cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
@@ -44,7 +44,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.digest
 top-cts: $(TOP)/4_cts.odb
 
 # Global routing with repair at both corners
-TOP_ROUTE_INPUTS := flow/top_route.tcl flow/top_clock.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON)
+TOP_ROUTE_INPUTS := flow/top_route.tcl flow/top_clock.tcl flow/top_detour.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON)
 
 $(TOP)/5_global_route.digest: $(TOP)/4_cts.odb FORCE
 	$(call digest,$< $(CORR_VIEW_FILES) $(TOP_ROUTE_INPUTS),global)
@@ -65,7 +65,7 @@ top-route: $(TOP)/5_route.odb
 
 # Repair of the routed top on extracted parasitics, with its clock nets as routed
 $(TOP)/5_eco.digest: $(TOP)/5_route.odb FORCE
-	$(call digest,$< $(CORR_VIEW_FILES) flow/top_extract.tcl flow/top_eco.tcl flow/top_guides.tcl flow/route_again.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
+	$(call digest,$< $(CORR_VIEW_FILES) flow/top_extract.tcl flow/top_eco.tcl flow/top_guides.tcl flow/top_detour.tcl flow/route_again.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
 
 $(TOP)/5_eco.odb: $(TOP)/5_eco.digest
 	$(TOP_OPENROAD_ENV) $(OPENROAD) flow/top_extract.tcl 2>&1 | tee $(TOP)/logs/5_extract.log

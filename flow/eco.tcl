@@ -7,11 +7,10 @@ set_thread_count $thread_count
 
 define_corners slow fast
 read_timing_views {slow fast}
-# Four rounds: the first on the detailed route, each later one on the previous round's
+# Three rounds: the first on the detailed route, each later one on the previous round's
 # result, each with parasitics extracted from its input
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-lassign [dict get {1 {6_1_route 6_2_eco eco} 2 {6_3_opens 6_4_eco eco2} 3 {6_5_opens 6_6_eco opens2}
-  4 {6_7_opens 6_8_eco opens3}} $eco_round] \
+lassign [dict get {1 {6_1_route 6_2_eco eco} 2 {6_3_opens 6_4_eco eco2} 3 {6_5_opens 6_6_eco opens2}} $eco_round] \
   eco_input eco_output parasitics_dir
 read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
@@ -190,9 +189,9 @@ puts "eco: $pin_buffers buffers at clock-gate enables and SRAM inputs"
 # Hold repair can put a delay cell at a register's output for one load and so delay its whole
 # fanout. On run S a 0.67 ns cell at req_addr bit 4, put there for the statistics SRAM's
 # address pin, took the knot read-back and the coefficient gate enables to -0.29 ns. In the
-# third and fourth rounds each such cell moves to the loads whose hold slack through it is under 0.8 ns,
+# last round each such cell moves to the loads whose hold slack through it is under 0.8 ns,
 # more than the cell's own delay, and the rest of its fanout is driven without it.
-if {$eco_round >= 3} {
+if {$eco_round == 3} {
   set delay_cells [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
@@ -237,14 +236,8 @@ if {$eco_round >= 3} {
 }
 
 # Repair
-# The last round aims 0.1 ns high and runs the resizer's last moves too, since its estimate read
-# 0.07 ns better than extraction on run T.
 repair_design
-if {$eco_round < 4} {
-  repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05
-} else {
-  repair_timing -setup -repair_tns 100 -setup_margin 0.1
-}
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03
 # Only new and resized cells move in legalisation, so the wires of the rest stay valid

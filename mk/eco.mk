@@ -1,4 +1,4 @@
-# Repair of the routed partition on extracted parasitics, in four rounds. After each round,
+# Repair of the routed partition on extracted parasitics, in three rounds. After each round,
 # the nets that extraction finds open are routed again until none is left.
 
 ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/route_again.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON)
@@ -49,7 +49,7 @@ $(CORR)/6_5_opens.digest: $(CORR)/6_4_eco.odb FORCE
 $(CORR)/6_5_opens.odb: $(CORR)/6_5_opens.digest
 	$(call route_opens,6_4_eco,6_5_opens,opens2)
 
-# The third and fourth rounds take hold delay cells off failing setup paths first
+# The third round takes hold delay cells off failing setup paths first
 $(CORR)/6_6_eco.digest: $(CORR)/6_5_opens.odb FORCE
 	$(call digest,$< $(ECO_INPUTS))
 
@@ -62,18 +62,6 @@ $(CORR)/6_7_opens.digest: $(CORR)/6_6_eco.odb FORCE
 $(CORR)/6_7_opens.odb: $(CORR)/6_7_opens.digest
 	$(call route_opens,6_6_eco,6_7_opens,opens3)
 
-$(CORR)/6_8_eco.digest: $(CORR)/6_7_opens.odb FORCE
-	$(call digest,$< $(ECO_INPUTS))
-
-$(CORR)/6_8_eco.odb: $(CORR)/6_8_eco.digest
-	$(OPENROAD_ENV) ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(CORR)/logs/6_8_eco.log
-
-$(CORR)/6_9_opens.digest: $(CORR)/6_8_eco.odb FORCE
-	$(call digest,$< $(OPENS_INPUTS))
-
-$(CORR)/6_9_opens.odb: $(CORR)/6_9_opens.digest
-	$(call route_opens,6_8_eco,6_9_opens,opens4)
-
-eco: $(CORR)/6_9_opens.odb
+eco: $(CORR)/6_7_opens.odb
 
 .PHONY: eco

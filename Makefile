@@ -7,6 +7,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 4
 KNOTS ?= 17
 CLOCK_PERIOD_PS ?= 7272
+ABC_RESERVE_PS ?= 1300
 TIMEOUT ?= 3h
 
 CORR := build/cmc_corr
@@ -34,11 +35,11 @@ endef
 
 # Synthesis of the partition
 $(CORR)/1_synth.digest: FORCE
-	$(call digest,$(RTL) flow/synth.tcl $(COMMON),cmc_corr KNOTS=$(KNOTS) $(CLOCK_PERIOD_PS) $(RTL))
+	$(call digest,$(RTL) flow/synth.tcl $(COMMON),cmc_corr KNOTS=$(KNOTS) $(CLOCK_PERIOD_PS) $(ABC_RESERVE_PS) $(RTL))
 
 $(CORR)/1_synth.v: $(CORR)/1_synth.digest
 	mkdir -p $(CORR)/logs
-	DESIGN=cmc_corr OUT_DIR=$(CORR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) PARAMETERS="KNOTS $(KNOTS)" \
+	DESIGN=cmc_corr OUT_DIR=$(CORR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) ABC_RESERVE_PS=$(ABC_RESERVE_PS) PARAMETERS="KNOTS $(KNOTS)" \
 	  BLACK_BOXES="" RTL_FILES="$(RTL)" $(YOSYS) -l $(CORR)/logs/1_synth.log -c flow/synth.tcl
 	cat $(CORR)/synth_cells.txt
 

@@ -74,9 +74,11 @@ opt
 
 # Logic, mapped for delay
 # ABC sees neither wires nor the ageing derate, so it aims at what is left of the period after
-# the 1.092 derate, the 0.22 ns uncertainty and about 1.3 ns of wire, fanout and clock tree.
-# At the full period it trades fast adders for ripple chains that miss after placement.
-set abc_target_ps [expr {int($clock_period_ps / 1.092 - 220 - 1300)}]
+# the 1.092 derate, the 0.22 ns uncertainty and a reserve for wire, fanout and clock tree (1.3 ns
+# unless ABC_RESERVE_PS says otherwise). At the full period it trades fast adders for ripple
+# chains that miss after placement.
+set abc_reserve_ps [expr {[info exists ::env(ABC_RESERVE_PS)] ? $::env(ABC_RESERVE_PS) : 1300}]
+set abc_target_ps [expr {int($clock_period_ps / 1.092 - 220 - $abc_reserve_ps)}]
 set abc_script $out_dir/abc_delay.script
 set script_file [open $abc_script w]
 puts $script_file "strash\ndch -f\nmap -D $abc_target_ps\ntopo\nbuffer -N 8\nupsize -D $abc_target_ps\ndnsize -D $abc_target_ps\nstime -p"

@@ -170,6 +170,36 @@ macros.
      - 47,982 nets
      -
      - :doc:`route_eco_m` (no gain, not kept)
+   * - S
+     - registered coefficient strobe: synthesis to GDS and views, two ECO rounds
+     - -0.29 (extracted)
+     - -1.90
+     - +0.19 slow, +0.065 fast
+     - 0
+     - 0 (router), sign-off DRC clean
+     - 37,150 synthesised
+     -
+     - :doc:`strobe_s_to_u`
+   * - T
+     - run S with a third ECO round that moves hold delay cells off failing setup paths
+     - -0.097 (extracted)
+     - -0.20
+     - +0.19 slow, +0.065 fast
+     - 0
+     - 0 (router), sign-off DRC clean, no open net
+     - 48,102 nets
+     -
+     - :doc:`strobe_s_to_u`, ``signoff_corr_t.txt``
+   * - U
+     - run T with a fourth ECO round
+     - -0.066 (extracted)
+     - -0.59
+     - +0.19 slow, +0.065 fast
+     - 0
+     - 0 (router), no open net
+     - 48,119 nets
+     -
+     - :doc:`strobe_s_to_u` (not kept)
 
 Top runs
 --------
@@ -212,6 +242,14 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      -
      - 0 (router), 89 open clock nets
      - :doc:`top_layout_a`
+   * - D
+     - current netlists, detours round the partitions; global route, detailed route running
+     - +0.49 (global route estimate)
+     - 0
+     - +0.20 slow, +0.05 fast (estimate)
+     - 0
+     -
+     - :doc:`top_layout_d`
 
 Surviving mutants
 -----------------

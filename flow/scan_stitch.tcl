@@ -135,10 +135,21 @@ foreach clock [array names flops] {
             }
             set inst $following([$inst getName])
         }
-        if {[llength $unit] > 0} {
-            lassign [[lindex $unit 0] getLocation] x y
-            set band [expr {($y - $core_bottom) / $band_height}]
-            lappend units [list $band [expr {$band % 2 ? -$x : $x}] $unit]
+        # A shift register longer than four flops is cut into pairs, so that the chains can be
+        # balanced; the head and its successor stay together, as a synchroniser's stages must.
+        set pieces [list $unit]
+        if {[llength $unit] > 4} {
+            set pieces {}
+            for {set i 0} {$i < [llength $unit]} {incr i 2} {
+                lappend pieces [lrange $unit $i [expr {$i + 1}]]
+            }
+        }
+        foreach piece $pieces {
+            if {[llength $piece] > 0} {
+                lassign [[lindex $piece 0] getLocation] x y
+                set band [expr {($y - $core_bottom) / $band_height}]
+                lappend units [list $band [expr {$band % 2 ? -$x : $x}] $piece]
+            }
         }
     }
     set ordered($clock) [lsort -integer -index 0 [lsort -integer -index 1 $units]]

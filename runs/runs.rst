@@ -179,7 +179,7 @@ macros.
      - 0 (router), sign-off DRC clean
      - 37,150 synthesised
      -
-     - :doc:`strobe_s_to_u`
+     - :doc:`strobe_s_to_v`
    * - T
      - run S with a third ECO round that moves hold delay cells off failing setup paths
      - -0.097 (extracted)
@@ -189,7 +189,7 @@ macros.
      - 0 (router), sign-off DRC clean, no open net
      - 48,102 nets
      -
-     - :doc:`strobe_s_to_u`, ``signoff_corr_t.txt``
+     - :doc:`strobe_s_to_v`, ``signoff_corr_t.txt``
    * - U
      - run T with a fourth ECO round
      - -0.066 (extracted)
@@ -199,7 +199,17 @@ macros.
      - 0 (router), no open net
      - 48,119 nets
      -
-     - :doc:`strobe_s_to_u` (not kept)
+     - :doc:`strobe_s_to_v` (not kept)
+   * - V
+     - run S's netlist with chains balanced: synthesis to GDS and views, three ECO rounds
+     - -0.053 (extracted)
+     - -0.053
+     - +0.19 slow, +0.066 fast
+     - 0
+     - 0 (router), no open net
+     - 48,052 nets
+     -
+     - :doc:`strobe_s_to_v`, ``signoff_corr_v.txt``
 
 Top runs
 --------
@@ -243,19 +253,20 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0 (router), 89 open clock nets
      - :doc:`top_layout_a`
    * - D
-     - current netlists, detours round the partitions; global route, detailed route running
-     - +0.49 (global route estimate)
+     - current netlists, detours round the partitions; routed, ECO, open-net stage, GDS, sign-off without DRC
+     - -3.43
+     - -677
+     - +0.24 slow, +0.05 fast
      - 0
-     - +0.20 slow, +0.05 fast (estimate)
-     - 0
-     -
-     - :doc:`top_layout_d`
+     - 0 (router), sign-off DRC not run
+     - :doc:`top_layout_d`, ``signoff_top_d.txt``
 
 Surviving mutants
 -----------------
 
-From ``signoff run --only mutants`` with the fixed draw, on the benches of this
-landing. Both levels pass the bars.
+From run V's sign-off (partition) and CI on commit ``66edc50`` (top), with the
+fixed draw; the numbers moved with the RTL change, the changes did not. Both
+levels pass the bars.
 
 .. list-table::
    :header-rows: 1
@@ -263,11 +274,11 @@ landing. Both levels pass the bars.
    * - Level, mutant
      - Change
      - Why no test catches it
-   * - partition 90
+   * - partition 91
      - SRAM read enable also high during a LUT write
      - changes ``vout_data`` only in cycles with ``vout_valid`` low, which the
        interface leaves free
-   * - partition 95
+   * - partition 96
      - ``u_curves.out_valid`` loses its reset
      - the stage before it is held in reset until two edges after the release, so
        the flop is loaded with 0 before anything reads it
@@ -275,10 +286,10 @@ landing. Both levels pass the bars.
      - lane 0's reset synchroniser bypassed
      - every input of the partition comes from top flops that leave reset on the
        same edge
-   * - top 92
+   * - top 91
      - ``SOLVER_CYCLES`` bit 16
      - needs a busy period over 65,536 cycles, about 4.5 s more bench time
-   * - top 106
+   * - top 104
      - the sequencer's ``valid`` set a few cycles early
      - looks equivalent (``valid`` is read only in states that this one cannot
        reach first); not proved

@@ -3,8 +3,10 @@ Top run D, the current netlists
 
 Top run D lays ``cmc_top`` out again on the netlists of this landing: the top's
 synthesis keeps the solver sequencer's FSM encoding (21,450 cells), and the
-partition is run S's, whose abstract equals runs T's and U's. Placement, the
-tree and global route use run S's views; the ECO is to use run T's.
+partition is run S's, whose abstract equals those of runs T, U and V. Placement,
+the tree, global route and detailed route use run S's views, the ECO, final
+stage, GDS and sign-off run T's (``make top-gds CORR_VIEWS=build/corr_t/handoff``
+on the routed database).
 
 First attempt
 -------------
@@ -81,5 +83,55 @@ Global route
 The tree puts the partitions' ``clk`` pins at 1.339 to 1.547 ns and the top's
 registers at 2.667 to 3.250 ns, and the partitions' registers follow at 2.881 to
 3.512 ns, a flat spread of 0.85 ns against the 0.6 ns budget. Five ``u_regs``
-pins still slew at up to 1.70 ns. The detailed route was running at this
-landing, on 6 threads; its figures and the ECO's are not in this record.
+pins still slew at up to 1.70 ns.
+
+Detailed route, ECO and sign-off
+--------------------------------
+
+The detailed route (6 threads, about 55 minutes) ended with no marker, 731
+diodes and two antenna rounds. The ECO then read run T's views, since run V did
+not exist yet; run V's abstract is the same. Extracted, the route read setup
+-1.53 ns on 724 endpoints and a slew of 3.87 ns on a ``u_regs`` register-port
+net that also carries four of the diodes placed at partition pins. The ECO's
+repair reached -0.05 ns in its estimate, routed its 995 changed nets and every
+clock trunk anew to no marker, and the open-net stage found no open net.
+
+Extracted again, the final database reads worse than before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner ``func``, extracted
+     - after detailed route
+     - after the ECO (final)
+   * - setup WNS
+     - -1.53 ns
+     - -3.43 ns
+   * - failing endpoints
+     - 724
+     - 888, nearly all in ``u_solver``
+   * - hold, fast corner
+     - +0.05 ns
+     - +0.046 ns (sign-off)
+
+The worst path runs through the solver's multiplier, where nets that the ECO
+changed now carry 0.10 to 0.24 pF behind ``sg13g2_buf_1`` and ``sg13g2_xnor2_1``
+drivers (a slew of 1.5 ns on ``u_solver/fanout25512``). The ECO's incremental
+global route gives the changed nets ten congestion iterations and accepts
+overflow, and the clock trunks are routed again beside them, so the likeliest
+cause is detoured guides for the changed nets in the spine. This was not
+confirmed; the guides are to be measured against the nets' spans before the next
+detailed route.
+
+The tree after the ECO puts the partition pins at 1.384 to 1.609 ns and every
+``clk`` register within 0.645 ns (the flow's estimate), with ``ring_clk`` at
+0.658 to 0.752 ns.
+
+Sign-off of top run D (``runs/signoff_top_d.txt``) ran every check except
+``drc``, ``bench``, ``coverage`` and ``mutants`` (the last three run in CI). It
+passes 17, among them routing, antennas, parasitics, LVS (its only miss is the
+row for the partition's inside, which no longer fails), crossings, structure,
+power (256 mW), IR, ``gatesim`` on both netlists, clocks and recovery. Setup
+and slew fail as above. ``rtl`` pairs the FSM registers now and leaves one
+register undecided (``u_solver.u_sequencer.rows[3]``), and ``equiv`` and ``rtl``
+still count the partitions' 32 ``scan_in`` pins (the ``tool:`` row, tried again).

@@ -1,11 +1,13 @@
-Registered coefficient strobe, runs S to U
+Registered coefficient strobe, runs S to V
 ==========================================
 
 Run S is the first layout of ``cmc_corr`` after the coefficient writes moved one
 edge behind the transfer (``coef_write`` in ``corr_regs``) and synthesis began
 mapping register arrays per word and keeping FSM encodings. It ran the whole
 flow from synthesis with the flow of commit ``28586c6`` on 8 threads, in about
-75 minutes to the views. Runs T and U add ECO rounds to run S's result.
+80 minutes to the views. Runs T and U add ECO rounds to run S's result. Run V
+is the same netlist laid out again with balanced scan chains and three ECO
+rounds.
 
 Run S
 -----
@@ -97,3 +99,39 @@ Run T's tree has an insertion delay of 1.841 to 2.286 ns at the slow corner
 (flow's extraction), a skew of 0.445 ns against the 0.25 ns budget.
 ``scripts/check_clock_rule.py`` on run T's final database finds 143 of 665 trunk
 nets outside the layer rule, against 135 of 647 on run P.
+
+Run V, balanced chains
+----------------------
+
+With register arrays mapped per word, the partition has shift registers longer
+than a synchroniser, and the stitch kept each whole. A chain cut then moved by
+up to 11 flops: run S's chains held 716 to 727 flops, and CI's
+``check_floorplan.py`` failed on them. The stitch now cuts units longer than four
+flops into pairs, head and successor together, and run V (commit ``66edc50``,
+8 threads, synthesis to views in about 85 minutes) has eight chains of 721.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run V, extracted
+     - value
+   * - setup WNS, slow ``func``
+     - -0.053 ns, 1 endpoint (``req_addr`` bit 1 to ``knot_read[2][1]``)
+   * - setup, slow ``func_fresh``
+     - met
+   * - hold, fast corner
+     - +0.066 ns
+   * - insertion delay, slow corner
+     - 1.821 to 2.252 ns (skew 0.431 ns)
+   * - capacitance
+     - 2 LUT bank output pins over the SRAM's 64 fF: ``u_bank2`` ``A_DOUT[19]``
+       at 74.7 fF and ``u_bank1`` ``A_DOUT[18]`` at 67.9 fF
+   * - trunk rule (``check_clock_rule.py``)
+     - 115 of 665 nets fail
+   * - scan shift (``scan_shift_sim.py``)
+     - 8 of 8 chains flush
+
+The ECO buffers SRAM inputs whose slew is high but has no such step for their
+outputs, and its ``repair_design`` left these two. Run T, with another chain
+order, met the limit. Run V's whole
+sign-off is in ``runs/signoff_corr_v.txt``.

@@ -20,51 +20,55 @@ in `runs/cmc_corr_final.png`.
 
 ## Status
 
-The design is **not signed off**. The partition is one check short: run T's
-whole `signoff run signoff/cmc_corr.toml` ends SIGNOFF OPEN with 28 checks
-passed and only `slack` open (setup -0.097 ns on 6 endpoints). The top is being
-laid out again on the current netlists: top run D reached global route with no
-overflow and met setup in the estimate, and its detailed route was running at
-this landing. The top figures below are still those of top runs A and B, made
-on an earlier netlist of both levels, and are marked so.
+The design is **not signed off**. Both levels have been laid out again on the
+current netlists and through `signoff run`.
 
-Partition figures come from run T (`runs/strobe_s_to_u.rst`, `runs/runs.rst`)
-and its whole sign-off run (`runs/signoff_corr_t.txt`). Run T is run S's
-layout, made with the flow of commit `28586c6` from synthesis to the second
-ECO round, and a third ECO round with the flow of commit `3057d10`; its own
-check figures come from `scripts/check_clock_rule.py` on its final database.
-Top runs A and B are described in `runs/top_layout_a.rst` (sign-off excerpts
-`runs/signoff_top_a.txt` and `runs/signoff_top_b.txt`), top run D in
-`runs/top_layout_d.rst`. Bench, coverage and mutant figures come from run T's
-sign-off run (partition) and from commit `5992a84` (top).
+- The partition, run V, ends its whole `signoff run signoff/cmc_corr.toml`
+  SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, routing, rtl, equiv and
+  gatesim, and two are open: setup misses by 0.053 ns on one endpoint, and two
+  LUT bank output pins exceed the SRAM's 64 fF load limit.
+- The top, top run D, is routed to GDS with the partitions merged. Its sign-off
+  run, every check but DRC (and bench, coverage and mutants, which CI runs),
+  passes 17 checks, among them routing, LVS, antennas, gatesim, clocks, power
+  and IR. Setup misses by 3.43 ns in the solver after the top's ECO, and 133
+  pins miss slew.
+
+Partition figures come from run V (`runs/strobe_s_to_v.rst`, `runs/runs.rst`),
+laid out with the flow of commit `66edc50` from synthesis to its views, and its
+whole sign-off run (`runs/signoff_corr_v.txt`). Top figures come from top run D
+(`runs/top_layout_d.rst`, `runs/signoff_top_d.txt`), laid out with the flow of
+commit `3057d10` through detailed routing on run S's views and finished with
+that of commit `66edc50` on run T's views and GDS (run T's abstract equals run
+V's). Top bench, coverage and mutant figures come from CI on commit `66edc50`.
+Own checks ran on run V and top run D (`runs/own_checks_v.txt`).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup WNS -0.097 ns, TNS -0.20 ns, 6 endpoints, missed | sign-off, run T |
-| same, fresh | 7.272 ns | met | sign-off, run T |
-| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | earlier netlist: setup WNS -1.67 ns, 679 endpoints, recovery -0.21 ns, missed; current netlist: +0.49 ns at global route (estimate) | sign-off, top run B; flow, top run D |
-| same, flat over both levels | 7.272 ns | earlier netlist: setup WNS -1.81 ns, missed; not run on the current netlists | `flat_timing.py`, top run B |
-| hold at the fast corner, aged and fresh | met | partition met, worst +0.065 ns; top met on the views (top run B); flat -0.016 ns on 3 scan-data endpoints (top run B), missed | sign-off, run T and top run B; `flat_timing.py` |
+| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup WNS -0.053 ns, 1 endpoint, missed | sign-off, run V |
+| same, fresh | 7.272 ns | met | sign-off, run V |
+| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | setup WNS -3.43 ns, 888 endpoints, missed; recovery met | sign-off, top run D |
+| same, flat over both levels | 7.272 ns | not run on the current netlists (top run B: -1.81 ns) | `flat_timing.py` |
+| hold at the fast corner, aged and fresh | met | partition +0.066 ns, top +0.046 ns on the views | sign-off, run V and top run D |
 | pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, workload run |
 | four solves within one 1080i field blanking | 89,629 cycles | 23,373 | top bench, workload run |
-| partition utilisation, outline | 52%, 1.5:1 wide | 52.0% at placement, die 1752.0 x 1168.0 um (1.500:1) | run H, `check_floorplan` |
-| top die, channels | plain channels of at most 40 um | die 3732.96 x 2881.62 um, channels 39.84 um | `check_top_floorplan.py`, top run A |
-| partition cells | planned 38,000 | 37,138 synthesised, cell area 840,160 um2 after layout | sign-off `size`, run T |
-| top cells, partitions as black boxes | planned 26,000 | 21,450 synthesised (the flow's count) | flow, top run D |
-| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 1.841 to 2.286 ns | run T, flow's extraction |
-| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.445 ns, missed | run T |
-| top insertion to the partition pins | 2.3 ns | 1.339 to 1.547 ns (estimate) | top run D, global route |
-| flat skew over every `clk` register | 0.6 ns | 0.85 ns in top run D's estimate (top registers 2.67 to 3.25 ns, partition registers 2.88 to 3.51 ns), missed | top run D, global route |
-| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition met; top 248 ps on 2 pins (top run B), missed | sign-off `clocks`, run T, top run B |
-| signal transition | 1 ns | partition met; top 508 pins, worst 4.63 ns (top run B), missed; top run D has 1.70 ns on u_regs nets at global route | sign-off `electrical`; flow |
-| SRAM input transition | 0.595 ns | met | sign-off `electrical`, run T |
-| static IR drop | 2% partition, 1% top | 0.068% (partition, VDD), 0.46% (top run B, VDD), ideal supplies at the pins | sign-off `ir`, run T and top run B |
-| power | none | partition 50.46 mW (run T), top 254.2 mW (top run B) on the workload | sign-off `power` |
-| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 143 of 665 nets fail, missed | run T, `check_clock_rule.py` |
-| routing, LVS, parasitics | clean | partition clean; top routing and parasitics clean (top run B), top LVS waits for the partition's sign-off | sign-off, run T and top run B |
-| DRC, antennas | clean | partition clean; top `check_antennas` clean, and the kit's deck with no diode counted finds 30 items at ratios of 200.4 to 200.9 (up to 220 may stand); top DRC not finished | sign-off, run T and top run A; `strict_antenna.py` |
-| scan shift, every chain of both levels | flushes | 8 of 8 (partition run P), 9 of 9 (top run B); not run on run T | `scan_shift_sim.py` on the final netlists |
-| no control output unknown after reset | none | none on the RTL; final netlists of run P and top run B | `four_state_sim.py` |
+| partition utilisation, outline | 52%, 1.5:1 wide | 52.0% at placement, die 1752.0 x 1168.0 um (1.500:1) | `check_floorplan.py`, run V |
+| top die, channels | plain channels of at most 40 um | die 3732.96 x 2881.62 um, channels 39.84 um, spine 400.68 um | `check_top_floorplan.py`, top run D |
+| partition cells | planned 38,000 | 37,138 synthesised | sign-off `size`, run V |
+| top cells, partitions as black boxes | planned 26,000 | 21,431 synthesised | sign-off `size`, top run D |
+| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 1.821 to 2.252 ns | run V, flow's extraction |
+| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.431 ns, missed | run V |
+| top insertion to the partition pins | 2.3 ns | 1.384 to 1.609 ns | top run D, flow's extraction |
+| flat skew over every `clk` register | 0.6 ns | 0.645 ns in the flow's figure after the ECO, missed | top run D |
+| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | met at both levels | sign-off `clocks`, run V and top run D |
+| signal transition | 1 ns | partition met; top 133 pins, worst 3.87 ns, missed | sign-off `electrical` |
+| pin capacitance | Liberty's limits | partition 2 SRAM output pins at 74.7 and 67.9 fF against 64 fF, missed | sign-off `electrical`, run V |
+| static IR drop | 2% partition, 1% top | top 0.47% (VDD) and 0.46% (VSS); partition within its limit; ideal supplies at the pins | sign-off `ir`, run V and top run D |
+| power | none | top 256 mW on the workload | sign-off `power`, top run D |
+| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 115 of 665 nets fail, missed | run V, `check_clock_rule.py` |
+| routing, LVS, parasitics | clean | clean at both levels | sign-off, run V and top run D |
+| DRC, antennas | clean | partition clean; top `check_antennas` clean; top DRC and the strict antenna deck not run on top run D | sign-off, run V and top run D |
+| scan shift, every chain of both levels | flushes | 8 of 8 (run V), 9 of 9 (top run D with run V) | `scan_shift_sim.py` |
+| no control output unknown after reset | none | none, on the RTL and on the final netlists of top run D with run V | `four_state_sim.py` |
 
 What is closed:
 
@@ -75,55 +79,57 @@ What is closed:
 - the RTL of both levels at full size, frozen at commit `9abf9b6`, with one
   change since, listed with its reason in `doc/spec.rst`: coefficient writes
   take effect one edge after the transfer, from a registered strobe, which took
-  the `reg_valid` paths of run P out of the partition's setup misses
+  run P's `reg_valid` paths out of the partition's setup misses
 - synthesis that keeps register arrays one register a word and the RTL's FSM
-  encodings: `rtl` and `equiv` pass on run T
+  encodings: `rtl` and `equiv` pass on run V, and the top's FSM registers pair
 - benches of both levels: partition 12 runs, top 9 runs, all passing on the RTL;
   partition coverage 100% of lines and 99.55% of branches, mutants 30 of 30 and
-  18 of 20 (run T's sign-off); top mutants 29 of 30 and 18 of 20 (top run B).
-  The top's gate-level bus run from random start 2 failed because the bench
-  judged the power-on release more strictly than a later reset; the bench now
-  gives it the same allowance, and the run passes from all four starts on the
-  current synthesised netlist
-- the partition's flow from synthesis to GDS and views in about 80 minutes on 8
-  threads: floorplan, grid, scan, placement, clock tree with the gated branches
-  balanced, global route with repair, detailed route, antennas, fill, three ECO
-  rounds on extracted parasitics with an open-net stage after each (the third
-  moves hold delay cells off failing setup paths), extraction per corner, GDS
-  merge, LEF and one Liberty per corner, each written in a session of its own;
-  `make early-views` writes the abstract and views from the tree database, so
-  the top can start while the partition routes
-- on run T, sign-off passes 28 checks, among them DRC, LVS, routing, parasitics,
-  antennas, electrical, clocks, crossings, gatesim, equiv, rtl, power and IR
-- the top's flow from synthesis to GDS, now with buffers at the corners of a way
-  round the partitions after each repair (`flow/top_detour.tcl`), and an ECO
-  stage that routes clock trunks anew and is followed by an open-net stage
-  (`make top-eco`, in the chain to GDS)
-- own scripts, each seen failing on a bad input (`runs/own_checks.rst`)
+  18 of 20; top mutants 29 of 30 and 18 of 20 (CI). The top's gate-level bus run
+  from random start 2 had failed because the bench judged the power-on release
+  more strictly than a later reset; with the bench fixed, `gatesim` passes on
+  both of top run D's netlists
+- the partition's flow from synthesis to GDS and views in about 85 minutes on 8
+  threads: floorplan, grid, scan in eight balanced chains, placement, clock tree
+  with the gated branches balanced, global route with repair, detailed route,
+  antennas, fill, three ECO rounds on extracted parasitics with an open-net stage
+  after each (the third moves hold delay cells off failing setup paths),
+  extraction per corner, GDS merge, LEF and one Liberty per corner, each written
+  in a session of its own; `make early-views` writes the abstract and views from
+  the tree database, so that the top can start while the partition routes
+- the top's flow from synthesis to GDS: buffers at the corners of a way round the
+  partitions after each repair (`flow/top_detour.tcl`), which took the global
+  route from no convergence to no overflow, and an ECO stage that routes the
+  clock trunks anew and is followed by an open-net stage, now in the chain
+- own scripts, each seen failing on a bad input (`runs/own_checks.rst`);
+  `check_floorplan.py`, `check_top_floorplan.py`, `four_state_sim.py` and
+  `scan_shift_sim.py` pass on run V and top run D
 
 What is open, with the rows of `signoff/pending`:
 
-- partition setup, -0.097 ns on 6 endpoints of run T: channel 2's segment search
-  in `u_curves` (knot comparators and the ones count into `p4_segment`, and out
-  of it), one `u_lut3d` product bit and one knot read-back bit. A fourth ECO
-  round (run U) moved the miss back to `req_addr` and the knot gate enables
-  (-0.066 ns on 19 endpoints) and was not kept
-- the top on the current netlists: top run D's detailed route, the ECO on the
-  extracted parasitics with run T's views, the open-net stage, the final
-  database, GDS and sign-off are still to run. Until then the top's rows of
-  `signoff/pending` describe top run B, on the earlier netlists
-- `equiv` and `rtl` list the partitions' 32 `scan_in` pins as differing macro
-  inputs, because `[[inserted]]` takes only the top's ports (a `tool:` row;
-  `scan_shift_sim.py` shows the chains in its place)
-- the partition's clock skew (0.445 ns), the flat skew (0.85 ns in top run D's
-  estimate), the trunk rule (143 of 665 nets), the top's clock slew on two
-  bus-stage pins and the flat hold miss of 16 ps (both top run B)
-- the top's DRC: in top run A's whole run, the kernel stopped three parts of the
-  deck for want of memory (each takes 10 to 15 GB, with other runs beside it);
-  it is to run alone. The top's LVS and `levels` wait for the partition's
-  SIGNOFF PASS
-- the own checks `scan_shift_sim.py`, `four_state_sim.py` on netlists and
-  `flat_timing.py` have not run on run T
+- partition setup, -0.053 ns on one endpoint of run V (`req_addr` bit 1 to the
+  knot read-back), and two LUT bank output pins over the SRAM's 64 fF: the ECO
+  buffers SRAM inputs but not outputs. Run T, the same netlist with another chain
+  order, met capacitance and missed setup by 0.097 ns on six endpoints (its
+  sign-off is in `runs/signoff_corr_t.txt`)
+- top setup, -3.43 ns on 888 endpoints in the solver after the ECO (-1.53 ns
+  before it), and 133 slew misses, worst 3.87 ns on a register-port net that also
+  carries four antenna diodes at partition pins. The ECO's route left long nets in
+  the solver's multiplier; its guides are to be measured before the next detailed
+  route
+- the top's `rtl` check leaves one register undecided
+  (`u_solver.u_sequencer.rows[3]`), traced through the 32 lockup latches that the
+  layout adds; `equiv` and `rtl` list the partitions' 32 `scan_in` pins as
+  differing macro inputs, because `[[inserted]]` takes only the top's ports (a
+  `tool:` row, tried again on top run D; `scan_shift_sim.py` stands in)
+- the partition's clock skew (0.431 ns against 0.25 ns), the flat skew (0.645 ns
+  against 0.6 ns) and the trunk rule (115 of 665 nets)
+- the top's DRC and the strict antenna deck were not run on top run D: in top run
+  A's whole run the kernel stopped three parts of the deck for want of memory
+  (10 to 15 GB each, with other runs beside it), so it is to run alone.
+  `flat_timing.py` has not run on the current netlists. The top's `levels` waits
+  for the partition's SIGNOFF PASS
+- top run D was finished on run T's views and GDS, not run V's; their abstracts
+  are equal, but the timing views differ slightly
 - known weaknesses: the benches take about 45 s under `signoff` against the 40 s
   aim (the Verilator build takes most of it); the top bench's port-sharing tie is
   found at one measured offset and moves if the crossing's timing changes; the

@@ -24,9 +24,12 @@ The design is **not signed off**. Both levels have been laid out again on the
 current netlists and through `signoff run`.
 
 - The partition, run V, ends its whole `signoff run signoff/cmc_corr.toml`
-  SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, routing, rtl, equiv and
+  SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing, rtl, equiv and
   gatesim, and two are open: setup misses by 0.053 ns on one endpoint, and two
-  LUT bank output pins exceed the SRAM's 64 fF load limit.
+  LUT bank output pins exceed the SRAM's 64 fF load limit. `record` fails because
+  `runs/signoff.csv` holds only 9 of run V's 14 figures: they were written by a
+  partial run with `--record` after the first whole run failed `record` against
+  run P's figures. A whole run with `--record` is still to be made.
 - The top, top run D, is routed to GDS with the partitions merged. Its sign-off
   run, every check but DRC (and bench, coverage and mutants, which CI runs),
   passes 17 checks, among them routing, LVS, antennas, gatesim, clocks, power
@@ -62,8 +65,8 @@ Own checks ran on run V and top run D (`runs/own_checks_v.txt`).
 | clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | met at both levels | sign-off `clocks`, run V and top run D |
 | signal transition | 1 ns | partition met; top 133 pins, worst 3.87 ns, missed | sign-off `electrical` |
 | pin capacitance | Liberty's limits | partition 2 SRAM output pins at 74.7 and 67.9 fF against 64 fF, missed | sign-off `electrical`, run V |
-| static IR drop | 2% partition, 1% top | top 0.47% (VDD) and 0.46% (VSS); partition within its limit; ideal supplies at the pins | sign-off `ir`, run V and top run D |
-| power | none | top 256 mW on the workload | sign-off `power`, top run D |
+| static IR drop | 2% partition, 1% top | partition 0.14% (VDD), top 0.47% (VDD); ideal supplies at the pins | sign-off `ir`, run V and top run D |
+| power | none | partition 50.40 mW, top 256 mW on the workload | sign-off `power`, run V and top run D |
 | clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 115 of 665 nets fail, missed | run V, `check_clock_rule.py` |
 | routing, LVS, parasitics | clean | clean at both levels | sign-off, run V and top run D |
 | DRC, antennas | clean | partition clean; top `check_antennas` clean; top DRC and the strict antenna deck not run on top run D | sign-off, run V and top run D |

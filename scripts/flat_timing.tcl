@@ -2,6 +2,10 @@
 # Run from the project root: MODE=func CORNER=slow sta -no_init -exit scripts/flat_timing.tcl
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+# The cell Liberty that both levels' sign-off reads (the flow platform's copy of the kit's
+# views), so that flat figures compare with the levels' own. The kit's newer revision reads
+# about 0.3 ns slower on the partition's LUT paths.
+source [file join [file dirname [info script]] .. flow signoff_libs.tcl]
 cd $project_root
 
 set mode $::env(MODE)
@@ -53,6 +57,7 @@ foreach file [list $top_netlist $corr_netlist $sdc_file {*}$spef_files] {
   }
 }
 puts "flat timing $mode $corner: $top_netlist, $corr_netlist, parasitics $top_spef, $corr_spef"
+puts "cell Liberty: $slow_cell_lib, $fast_cell_lib"
 
 # Views and netlists
 read_timing_views $corner

@@ -102,8 +102,12 @@ name = "shift_fresh"
 sdc = ["constraints/cmc_top_shift.sdc"]
 vars = { AGED = "0" }
 
+# In functional mode (scan_en = 0) a partition ignores its scan_in pins; the partition's
+# own equiv and rtl checks show this with scan_in listed as inserted ports. The RTL ties
+# the pins to 0, and the layout drives them from the chains' lockup latches, so the
+# comparison holds them at the RTL's 0.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_corr*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the placement flow"

@@ -320,8 +320,9 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0
      - +0.24 slow, +0.043 fast (sign-off)
      - 0
-     - 0 (router), no open net; sign-off DRC clean, run alone
-     - :doc:`top_layout_ef`, ``signoff_top_h.txt``
+     - 0 (router), no open net; whole sign-off SIGNOFF PASS, 30 checks, DRC clean
+     - :doc:`top_layout_ef`, ``signoff_top_h_whole.txt`` (``signoff_top_h.txt`` and
+       ``signoff_top_drc_h.txt`` are the two earlier runs, without the scan_in hold)
 
 Surviving mutants
 -----------------

@@ -19,39 +19,45 @@ partition alone, run X2, is in `runs/cmc_corr_final.png`.
 
 ## Status
 
-The partition `cmc_corr` is **signed off**: run X2's whole `signoff run
-signoff/cmc_corr.toml` ends SIGNOFF PASS, 28 checks passed, DRC and LVS among
-them (`runs/signoff_corr_x2.txt`); two plan figures that the own checks judge,
-its clock skew and the trunk rule, are still missed. The top `cmc_top` is **not
-signed off**.
+Both levels are **signed off**: each one's whole `signoff run` ends SIGNOFF
+PASS. Plan figures that only the own checks judge are still missed: the
+partition's clock skew and trunk rule, and flat timing over both levels (seven
+endpoints and the flat skew, by a few picoseconds to 0.08 ns).
 
 - The partition, run X2, is run V's layout (the flow of commit `66edc50`
   through three ECO rounds) with a fourth and a fifth ECO round (the flow of
   commit `e8fd4a2`): SRAM outputs over 80% of their load limit are buffered,
-  setup is repaired to 0.1 ns and slew with a 15% margin. Setup +0.022 ns, hold
-  +0.066 ns, slew and capacitance met. Its figures are in `runs/signoff.csv`.
+  setup is repaired to 0.1 ns and slew with a 15% margin. Its whole sign-off
+  passes 28 checks, DRC and LVS among them (`runs/signoff_corr_x2.txt`): setup
+  +0.022 ns, hold +0.066 ns, slew and capacitance met.
 - The top, top run H, is top run D's routed database (placed and routed on run
   S's views) taken through the top ECO of commit `c3e08a9`: three repair rounds, the
   first two on run W's views and the third on run X2's, and a useful-skew pass
   that delays one multiplier register's clock; its GDS is merged with run X2's.
-  Its sign-off without `drc`, `bench`, `coverage` and `mutants`
-  (`runs/signoff_top_h.txt`; the last three run in CI) passes 22 checks, among
-  them routing, LVS, antennas, gatesim, clocks, electrical, IR, power and
-  `levels`, which finds the partition's SIGNOFF PASS on the same GDS. Setup is
-  met in every mode and corner, with +0.001 ns at the worst register; its
-  `slack` check failed only on the pending row that the run made stale, which is
-  removed. `equiv` and `rtl` stay open on their `tool:` rows and one undecided
-  register. Its DRC, run alone (`signoff run --only drc`, 71 minutes), finds
-  nothing (`runs/signoff_top_drc_h.txt`; density is not checked at the top), so
-  the top's DRC row is removed. No single sign-off run has yet covered every
-  check of the top at once: `drc` and the rest ran as two runs on the same
-  files, and `bench`, `coverage` and `mutants` run in CI.
+  Its whole sign-off with the configuration of commit `214f90f`
+  (`runs/signoff_top_h_whole.txt`, `--record`) passes 30 checks, DRC (33
+  minutes; density is not checked at the top), LVS, `levels`, bench, coverage
+  and mutants among them. Setup is met in every mode and corner, with +0.001 ns
+  at the worst register and 0.000 ns at a lockup latch that borrows. `equiv`
+  and `rtl` hold the partitions' `scan_in` pins at the RTL's 0 in functional
+  mode, which the partitions ignore then (their own equiv and rtl checks list
+  the pins as inserted); `rtl` notes that one compare point,
+  `u_solver.u_sequencer.rows[3]`, rests on 20,000 random cycles and is not
+  proved.
+- `scripts/flat_timing.py` now reads the cell Liberty that sign-off reads (it
+  read the kit's newer revision, which made the partitions' own paths 0.3 ns
+  slower). On top run H with run X2, func slow misses setup by 0.080 ns on 7
+  endpoints, all paths from the top's register block into `u_corr1` and
+  `u_corr3`, where the partition's views read about 0.13 ns more slack than
+  flat timing; the flat skew is 0.603 ns against 0.6 ns, set by the second bus
+  stage's 256 registers (`runs/own_checks_h.txt`).
 
 Partition figures come from run X2 (`runs/eco_w_to_x2.rst`, `runs/runs.rst`,
-`runs/signoff_corr_x2.txt`). Top figures come from top run H
-(`runs/top_layout_ef.rst`, `runs/signoff_top_h.txt`). Top bench, coverage and
-mutant figures come from CI on commit `66edc50`; the RTL has not changed since.
-Own checks ran on run X2 and top run H (`runs/own_checks_h.txt`).
+`runs/signoff_corr_x2.txt`). Top figures, bench, coverage and mutants included,
+come from top run H's whole sign-off (`runs/top_layout_ef.rst`,
+`runs/signoff_top_h_whole.txt`). Both levels' figures are in
+`runs/signoff.csv`, written by those runs. Own checks ran on run X2 and top run
+H (`runs/own_checks_h.txt`).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -59,7 +65,7 @@ Own checks ran on run X2 and top run H (`runs/own_checks_h.txt`).
 | same, fresh | 7.272 ns | met | sign-off, run X2 |
 | core clock, `cmc_top` on the partition's views, aged | 7.272 ns | met: +0.001 ns at the worst register, 0.000 ns at a lockup latch that borrows 0.071 ns; recovery met | sign-off, top run H |
 | same, fresh | 7.272 ns | met | sign-off, top run H |
-| same, flat over both levels | 7.272 ns | see `runs/own_checks_h.txt` | `flat_timing.py`, top run H with run X2 |
+| same, flat over both levels | 7.272 ns | -0.080 ns on 7 endpoints into `u_corr1` and `u_corr3`, missed; fresh +0.095 ns | `flat_timing.py`, top run H with run X2 |
 | hold at the fast corner, aged and fresh | met | partition +0.066 ns, top +0.043 ns on the views | sign-off, run X2 and top run H |
 | pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, workload run |
 | four solves within one 1080i field blanking | 89,629 cycles | 23,373 | top bench, workload run |
@@ -70,7 +76,7 @@ Own checks ran on run X2 and top run H (`runs/own_checks_h.txt`).
 | partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 1.830 to 2.252 ns | run X2, flow's extraction |
 | partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.422 ns, missed | run X2 |
 | top insertion to the partition pins | 2.3 ns | 1.379 to 1.603 ns | top run H, flow's extraction |
-| flat skew over every `clk` register | 0.6 ns | 0.625 ns in the flow's figure, missed; see `runs/own_checks_h.txt` for `flat_timing.py` | top run H |
+| flat skew over every `clk` register | 0.6 ns | 0.603 ns, missed (2.927 ns at the second bus stage, 3.530 ns at the latest partition register) | `flat_timing.py`, top run H with run X2 |
 | clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | met at both levels | sign-off `clocks`, run X2 and top run H |
 | signal transition | 1 ns | met at both levels | sign-off `electrical`, run X2 and top run H |
 | pin capacitance | Liberty's limits | met at both levels | sign-off `electrical`, run X2 and top run H |
@@ -78,7 +84,7 @@ Own checks ran on run X2 and top run H (`runs/own_checks_h.txt`).
 | power | none | partition 50.43 mW, top 255.9 mW on the workload | sign-off `power`, run X2 and top run H |
 | clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 114 of 665 nets fail, missed | run X2, `check_clock_rule.py` |
 | routing, LVS, parasitics | clean | clean at both levels | sign-off, run X2 and top run H |
-| DRC, antennas | clean | clean at both levels; the top's strict antenna deck finds nothing | sign-off, run X2 and top run H (`drc` alone); `strict_antenna.py` |
+| DRC, antennas | clean | clean at both levels; the top's strict antenna deck finds nothing | sign-off, run X2 and top run H; `strict_antenna.py` |
 | scan shift, every chain of both levels | flushes | 8 of 8 (run X2), 9 of 9 (top run H with run X2) | `scan_shift_sim.py` |
 | no control output unknown after reset | none | none, on the RTL and on the final netlists of top run H with run X2 | `four_state_sim.py` |
 
@@ -95,7 +101,8 @@ What is closed:
   encodings
 - benches of both levels: partition 12 runs, top 9 runs, all passing on the RTL;
   partition coverage 100% of lines and 99.55% of branches, mutants 30 of 30 and
-  18 of 20; top mutants 29 of 30 and 18 of 20 (CI); `gatesim` passes on both
+  18 of 20; top coverage 99.06% of lines and 97.67% of branches, mutants 29 of
+  30 and 18 of 20 (top run H's whole sign-off); `gatesim` passes on both
   levels' netlists
 - the partition, signed off: its flow from synthesis to GDS and views
   (floorplan, grid, scan in eight balanced chains, placement, clock tree with the
@@ -110,26 +117,26 @@ What is closed:
   leaves over the slew limit, and a useful-skew pass for what the repair cannot
   reach. It took the top from -3.43 ns on 888 endpoints (top run D) to setup
   met (top run H)
-- the top's DRC, run alone: clean on top runs G and H
+- the top, signed off: top run H's whole sign-off ends SIGNOFF PASS, DRC
+  included; `equiv` and `rtl` pass with the partitions' `scan_in` pins held at
+  the RTL's 0 in functional mode
 - own scripts, each seen failing on a bad input (`runs/own_checks.rst`);
   `check_floorplan.py`, `check_top_floorplan.py`, `four_state_sim.py` and
   `scan_shift_sim.py` pass on run X2 and top run H, and the strict antenna deck finds nothing on top run H's GDS
 
 What is open, with the rows of `signoff/pending`:
 
-- `flat_timing.py` on top run H with run X2 fails (`runs/own_checks_h.txt`): flat, setup misses inside the
-  partitions as well as in the solver, and the flat skew is just over 0.6 ns;
-  the partition's own endpoints meet setup in its sign-off, and why they read
-  worse flat was not established
+- `flat_timing.py` on top run H with run X2 fails (`runs/own_checks_h.txt`):
+  func slow misses setup by 0.080 ns on 7 endpoints, all on paths from the
+  top's register block into `u_corr1` and `u_corr3`, and the flat skew is
+  0.603 ns against 0.6 ns. The partition's views read about 0.13 ns more slack
+  at those inputs than flat timing; which part of the views' arcs differs was
+  not taken apart
 - top setup is met by 0.001 ns at the worst register: the margin is thin
-- the top's `rtl` check leaves one register undecided
-  (`u_solver.u_sequencer.rows[3]`); the check traces its differences through the
-  32 lockup latches that the layout adds. `equiv` and `rtl` list the partitions'
-  32 `scan_in` pins as differing macro inputs, because `[[inserted]]` takes only
-  the top's ports (a `tool:` row, tried again with signoff 1.6d, which stops the
-  check when `u_corr*/scan_in*` is listed; `scan_shift_sim.py` stands in)
-- the partition's clock skew (0.422 ns against 0.25 ns), the flat skew (0.625 ns
-  against 0.6 ns) and the trunk rule (114 of 665 nets)
+- the top's `rtl` check rests one compare point
+  (`u_solver.u_sequencer.rows[3]`) on 20,000 random cycles, not on a proof
+- the partition's clock skew (0.422 ns against 0.25 ns) and the trunk rule
+  (114 of 665 nets)
 - top run H's stages before the ECO used run S's views, its first two ECO rounds
   run W's and its third round, skew pass and GDS run X2's; the three abstracts are equal, and
   the timing views differ in the last digits of some arcs. A rebuild from

@@ -12,11 +12,11 @@ foreach corner {slow fast} {
   read_liberty -corner $corner [set ${corner}_cell_lib]
   read_liberty -corner $corner $::env(CORR_VIEWS)/cmc_corr_$corner.lib
 }
-# Three rounds of repair and a fourth pass of useful skew: the first on the detailed route, each
-# later one on the previous one's result after its open nets are routed again, each with
-# parasitics extracted from its input
+# Three rounds of repair, a fourth pass of useful skew and a fifth round on what flat timing
+# finds: the first on the detailed route, each later one on the previous one's result after its
+# open nets are routed again, each with parasitics extracted from its input
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-lassign [dict get {1 {5_route 5_eco eco} 2 {5_opens 5_eco2 opens} 3 {5_opens2 5_eco3 opens2} 4 {5_opens3 5_skew opens3}} $eco_round] eco_input eco_output parasitics_dir
+lassign [dict get {1 {5_route 5_eco eco} 2 {5_opens 5_eco2 opens} 3 {5_opens2 5_eco3 opens2} 4 {5_opens3 5_skew opens3} 5 {5_opens4 5_flat opens4}} $eco_round] eco_input eco_output parasitics_dir
 read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -209,9 +209,62 @@ proc useful_skew {} {
   report_worst_slack -min -digits 3
 }
 
+# Fifth round: what flat timing of both levels finds after the fourth
+# The partition's timing views read its input setup about 0.13 ns short of flat timing: on top
+# run H with run X2, u_corr3/reg_wdata[14] had +0.050 ns on the views and -0.080 ns flat, and
+# u_corr1/reg_wdata[14] +0.10 and -0.032 ns; which part of the views' setup arcs differs was
+# not taken apart. A clock uncertainty on the partitions' clk pins applies only to the checks
+# at their inputs (paths they launch keep 0.22 ns), so this round repairs the
+# paths into the partitions with 0.18 ns more margin. It is no sign-off constraint.
+set partition_input_margin 0.18
+proc flat_round {} {
+  set_clock_uncertainty -setup [expr {0.22 + $::partition_input_margin}] [get_pins u_corr*/clk]
+  puts [format "flat: setup uncertainty %.2f ns at the partitions' clk pins" [expr {0.22 + $::partition_input_margin}]]
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  delay_bus_stage2
+}
+
+# The second bus stage's 256 registers hang on a gated branch that arrives 0.60 ns before the
+# partitions' latest registers, flat at the slow corner (2.927 against 3.530 ns), one of them
+# setting the flat skew. The paths they end have 0.77 ns of hold and those they start 2.45 ns of
+# setup and 0.11 ns of hold (to the bus_out ports, which a later launch helps), so a buffer
+# before the branch's root moves them later.
+proc delay_bus_stage2 {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [get_pins -quiet {clkbuf_0_u_bus_pipe/u_bus_stage2/data_clk/A}]
+  if {$root eq ""} {
+    utl::error FLW 81 "the second bus stage's clock root buffer is missing"
+  }
+  lassign [[sta::sta_to_db_pin $root] getAvgXY] found x y
+  # The tree's cells are held for the repair, and a held load takes no buffer (RSZ-3017)
+  set root_inst [[sta::sta_to_db_pin $root] getInst]
+  $root_inst setDoNotTouch 0
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $root] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name flat_skew_buffer
+  $root_inst setDoNotTouch 1
+  set net [[sta::sta_to_db_pin $root] getNet]
+  $net setSigType CLOCK
+  # The new buffer, the driver of the root's net, is held as the tree's cells are
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+      lappend ::clock_cells [$iterm getInst]
+      puts "flat: [[$iterm getInst] getName] drives the second bus stage's clock root"
+    }
+  }
+  estimate_parasitics -placement
+  read_routed_parasitics
+  puts "flat: one buffer before the second bus stage's clock root"
+}
+
 if {$eco_round == 4} {
   useful_skew
 } else {
+if {$eco_round == 5} {
+  flat_round
+}
 # Repair
 # Slew comes first, since the global route stage left long register-port nets of u_regs and the
 # reset to the partitions over the 1 ns limit.
@@ -298,8 +351,8 @@ foreach net [$block getNets] {
   }
 }
 set clock_changes [lsearch -all -inline [lmap net [dict values $changed_nets] {$net getSigType}] CLOCK]
-# The useful-skew pass changes clock nets on purpose
-if {[llength $clock_changes] > 0 && $eco_round != 4} {
+# The useful-skew pass and the fifth round change clock nets on purpose
+if {[llength $clock_changes] > 0 && $eco_round ni {4 5}} {
   utl::error FLW 80 "[llength $clock_changes] clock nets changed in the repair"
 }
 

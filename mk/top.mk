@@ -6,7 +6,7 @@ CORR_VIEWS ?= $(CORR)/handoff
 CORR_VIEW_FILES = $(CORR_VIEWS)/cmc_corr.lef $(CORR_VIEWS)/cmc_corr_slow.lib $(CORR_VIEWS)/cmc_corr_fast.lib
 TOP_OPENROAD_ENV = DESIGN=cmc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORR_VIEWS=$(CORR_VIEWS) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-antenna top-png
+.PHONY: top-floorplan top-place top-cts top-global-route top-route top-eco top-flat-eco top-final top-gds top-antenna top-png
 
 # Floorplan, fences, pins and scan flops
 $(TOP)/2_floorplan.digest: $(TOP)/1_synth.v FORCE
@@ -170,7 +170,38 @@ $(TOP)/5_opens4.odb: $(TOP)/5_opens4.digest
 	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens4/open_nets.txt"; \
 	exit 1
 
+# A fifth round on what flat timing of both levels finds: more setup margin at the partitions'
+# inputs, whose views read about 0.13 ns short of flat timing, and a later clock for the second
+# bus stage, which set the flat skew (top run I; not in the signed-off chain)
+$(TOP)/5_flat.digest: $(TOP)/5_opens4.odb FORCE
+	$(call digest,$< $(CORR_VIEW_FILES) flow/top_eco.tcl flow/top_guides.tcl flow/top_detour.tcl flow/route_again.tcl flow/rebuffer_chains.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
+
+$(TOP)/5_flat.odb: $(TOP)/5_flat.digest
+	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func ECO_ROUND=5 $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/5_flat.log
+
+$(TOP)/5_opens5.digest: $(TOP)/5_flat.odb FORCE
+	$(call digest,$< flow/top_extract.tcl flow/reroute_opens.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+
+$(TOP)/5_opens5.odb: $(TOP)/5_opens5.digest
+	cp $(TOP)/5_flat.odb $(TOP)/5_opens5_work.odb
+	for pass in $$(seq $(TOP_OPENS_PASSES)); do \
+	  $(TOP_OPENROAD_ENV) EXTRACT_INPUT=5_opens5_work EXTRACT_DIR=opens5 $(OPENROAD) flow/top_extract.tcl > $(TOP)/logs/5_opens5_extract_$$pass.log 2>&1; \
+	  if python3 scripts/open_nets.py $(TOP)/opens5/nominal.spef --unrouted $(TOP)/opens5/unrouted_nets.txt --list $(TOP)/opens5/open_nets.txt --fail \
+	      | tee $(TOP)/logs/5_opens5_check_$$pass.log | tail -1; then \
+	    mv $(TOP)/5_opens5_work.odb $(TOP)/5_opens5.odb; \
+	    exit 0; \
+	  fi; \
+	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens5_work OPENS_OUTPUT=5_opens5_work OPENS_LIST=opens5/open_nets.txt \
+	    $(OPENROAD) flow/reroute_opens.tcl > $(TOP)/logs/5_opens5_reroute_$$pass.log 2>&1; \
+	done; \
+	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens5/open_nets.txt"; \
+	exit 1
+
 top-eco: $(TOP)/5_opens4.odb
+
+# The fifth round is not yet in the signed-off chain: top run I took it, with
+# make TOP_FINAL_INPUT=build/cmc_top/5_opens5.odb top-gds, and has no whole sign-off
+top-flat-eco: $(TOP)/5_opens5.odb
 
 # Final database, DEF, netlist, parasitics per corner, and timing in func at slow and fast
 TOP_FINAL_INPUT := $(TOP)/5_opens4.odb

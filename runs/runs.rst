@@ -323,6 +323,15 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0 (router), no open net; whole sign-off SIGNOFF PASS, 30 checks, DRC clean
      - :doc:`top_layout_ef`, ``signoff_top_h_whole.txt`` (``signoff_top_h.txt`` and
        ``signoff_top_drc_h.txt`` are the two earlier runs, without the scan_in hold)
+   * - I
+     - run H with a fifth ECO round: 0.18 ns more setup margin at the partitions' inputs, and a
+       buffer before the second bus stage's clock root (not kept)
+     - 0.000 (sign-off, the lockup latch); flat -0.074 on 1 endpoint
+     - 0
+     - +0.050 fast (sign-off)
+     - 0
+     - 0 (router); sign-off fails electrical: 4 pins at up to 1.003 ns slew; flat skew 0.570 ns
+     - ``top_flat_i.txt``
 
 Surviving mutants
 -----------------

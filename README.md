@@ -132,6 +132,12 @@ What is open, with the rows of `signoff/pending`:
   0.603 ns against 0.6 ns. The partition's views read about 0.13 ns more slack
   at those inputs than flat timing; which part of the views' arcs differs was
   not taken apart
+- a fifth top ECO round (`make top-flat-eco`, top run I, `runs/top_flat_i.txt`)
+  repairs the paths into the partitions with 0.18 ns more setup margin and
+  delays the second bus stage's clock: flat, it brings the skew to 0.570 ns and
+  leaves -0.074 ns on one endpoint (`u_corr1/u_regs/access_write`), but its
+  sign-off fails `electrical` on 4 pins at up to 1.003 ns slew. It is not in
+  the signed-off chain (`top-eco` and `top-final` stop at the useful-skew pass)
 - top setup is met by 0.001 ns at the worst register: the margin is thin
 - the top's `rtl` check rests one compare point
   (`u_solver.u_sequencer.rows[3]`) on 20,000 random cycles, not on a proof

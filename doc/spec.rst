@@ -414,14 +414,23 @@ The constraints hold few exceptions, and only one of them lies within a clock.
      - they select the mode, as the table of modes gives
 
 ``scan_en`` is a case constant in every sign-off mode (0 in ``func``, 1 in
-``shift``), so sign-off never times its own tree. The partition's flow leaves
-it free: repair builds its buffer tree and times it as a data input with the
-port budget of half a period into every scan flop and clock gate, at both
-corners. The top's layout stages repair in ``func`` and hold it at 0, so its tree
-is built for slew alone and misses the budget by up to 3.905 ns at the slow
-corner (top run L). ``scripts/scan_en_timing.tcl`` times both levels' final
-databases, and its results are in ``runs/own_checks_z.txt`` and
-``runs/own_checks_l.txt``.
+``shift``), so sign-off never times its own tree. The tester sets it between
+pulses of the 25 MHz shift clock, and a capture pulse follows a ``scan_en`` edge
+by one shift period at least, so ``scan_en`` takes half the 40 ns shift period at
+the top's port, like the scan data ports. ``scripts/scan_en_timing.tcl`` reads
+the ``shift`` constraints of each level's final database, frees ``scan_en`` from
+its case value and times it into every scan flop, clock gate and partition pin,
+setup at the slow corner and hold at the fast one. The ring's scan flops are
+timed against ``ring_clk``.
+
+The partition's flow leaves ``scan_en`` free in ``func`` with half of the 7.272 ns
+period, which is stricter, so its tree comes out short. The top's layout stages
+repair in ``func`` with ``scan_en`` at 0 and build its tree for slew alone, about
+3 ns from the port to the partitions' pins. An earlier version of this check
+gave both the top's port and the partition's pin half of the functional period,
+a split that the two levels cannot meet together, and top run L missed it by
+3.905 ns. Under the shift budget run Z has 16.47 ns of setup slack and 0.284 ns
+of hold, and top run L 13.46 ns and 0.275 ns.
 
 Test
 ----

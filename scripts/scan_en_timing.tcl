@@ -1,7 +1,9 @@
 # Timing of the scan_en tree, which every sign-off mode holds by case analysis
 # Run as: LEVEL=cmc_corr BUILD=build/cmc_corr [CORR=build/cmc_corr] openroad -no_init -exit scripts/scan_en_timing.tcl
-# The functional SDC leaves scan_en free when SIGNOFF_MODE is unset, with the port budget of half
-# a period, so its paths into every scan flop and clock gate are timed as data, at both corners.
+# The tester sets scan_en between pulses of the 40 ns shift clock, and a capture pulse follows an
+# edge of scan_en by a shift period at least, so scan_en takes half the shift period like the
+# scan data ports. The shift constraints are read with scan_en freed from its case value, and its
+# paths into every scan flop, clock gate and partition pin are timed at both corners.
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow signoff_libs.tcl]
 
@@ -26,13 +28,26 @@ if {$level eq "cmc_top"} {
   }
 }
 read_db $build/6_final.odb
-unset -nocomplain ::env(SIGNOFF_MODE)
-set ::env(SDC_FILE) [file join $project_root constraints ${level}_func.sdc]
+set ::env(SIGNOFF_MODE) shift
+set ::env(SDC_FILE) [file join $project_root constraints ${level}_shift.sdc]
 set ::clock_tree_built 1
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
 read_constraints
+
+# scan_en as a shift-timed input
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 20.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+# The ring's scan flops take scan_en on ring_clk, which is unrelated to clk in shift too. The
+# clk-referenced edge is cut from them and a ring_clk-referenced one times them instead.
+if {$level eq "cmc_top"} {
+  set_input_delay {*}[at_mean_arrival ring_clk] -max 20.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 foreach {side corner} {max slow min fast} {
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner -group_path_count 1]

@@ -12,18 +12,21 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 # the partition's report.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 4
+CORR_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+# The top's run comes last and alone, so it can take more
+TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 # --record after a change that moves the main figures, so that runs/signoff.csv follows them
 SIGNOFF_ARGS ?=
 
 $(SIGNOFF_DIR)/cmc_corr.status: $(CORR)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/cmc_corr_$(corner).lib)
 	mkdir -p $(SIGNOFF_DIR)
-	if scripts/timed.sh signoff run signoff/cmc_corr.toml -D build=$(CORR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/cmc_corr \
+	if scripts/timed.sh signoff run signoff/cmc_corr.toml -D build=$(CORR) -j $(CORR_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/cmc_corr \
 	    > $(SIGNOFF_DIR)/cmc_corr.log 2>&1; then echo PASS > $@; else echo FAIL > $@; fi
 	tail -3 $(SIGNOFF_DIR)/cmc_corr.log
 
 $(SIGNOFF_DIR)/cmc_top.status: $(TOP)/6_final.gds $(SIGNOFF_DIR)/cmc_corr.status
 	if scripts/timed.sh signoff run signoff/cmc_top.toml -D build=$(TOP) -D corr=$(CORR) \
-	    -D corr_report=$(SIGNOFF_DIR)/cmc_corr/report.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/cmc_top \
+	    -D corr_report=$(SIGNOFF_DIR)/cmc_corr/report.json -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/cmc_top \
 	    > $(SIGNOFF_DIR)/cmc_top.log 2>&1; then echo PASS > $@; else echo FAIL > $@; fi
 	tail -3 $(SIGNOFF_DIR)/cmc_top.log
 
@@ -31,7 +34,8 @@ corr-signoff: $(SIGNOFF_DIR)/cmc_corr.status
 top-signoff: $(SIGNOFF_DIR)/cmc_top.status
 
 # Every level to GDS, both sign-off runs, the own checks and the hand-off views. Run it with
-# make -j 2 NUM_THREADS=7, so that the partition's route and the top's layout go side by side.
+# make -j 2 NUM_THREADS=7 TOP_SIGNOFF_JOBS=8, so that the partition's route and the top's layout go
+# side by side.
 signoff: $(SIGNOFF_DIR)/cmc_corr.status $(SIGNOFF_DIR)/cmc_top.status
 	status=0; \
 	$(MAKE) -k check-own || status=1; \

@@ -369,29 +369,31 @@ class Scenario:
 
     # Video
 
-    def field(self, pixels, field=0, lanes=None, ends_frame=True, lead=None):
+    def field(self, pixels, field=0, lanes=None, ends_frame=True, lead=None, widths=None):
         """Sends one field on the given lanes. pixels[lane] is a raster of 30-bit words.
-        A lead lane starts ahead of the others, so that its stats_done comes first."""
+        A lead lane starts ahead of the others, so that its stats_done comes first.
+        widths[lane] sends that lane's lines shorter than its raster."""
         lanes = self.lanes if lanes is None else lanes
+        widths = widths or {}
         mask = 0
         for lane in lanes:
             mask |= 1 << lane.index
-            self.send_field(lane, pixels[lane.index], field)
+            self.send_field(lane, pixels[lane.index], field, widths.get(lane.index, lane.width))
         self.command(OP_FIELD, 0, 0 if lead is None else lead.index + 1, 0, mask | (int(ends_frame) << 4))
         for lane in lanes:
             lane.armed = True
         if ends_frame:
             self.frames += 1
 
-    def send_field(self, lane, raster, field):
+    def send_field(self, lane, raster, field, width):
         lane.start_field(field)
         lut_en = lane.ctrl & LUT_EN
-        lane.records.append((REC_FIELD, lane.width, lane.lines, field, 0))
+        lane.records.append((REC_FIELD, width, lane.lines, field, 0))
 
         unit = lane.unit
         run = None
         for y in range(lane.lines):
-            for x in range(lane.width):
+            for x in range(width):
                 data = raster[y][x]
                 pixel = corr_model.unpack(data)
                 out = corr_model.correct_pixel(pixel, lane.active, lane.nodes, lut_en) \
@@ -405,8 +407,8 @@ class Scenario:
                         lane.records.append((REC_PIXELS,) + tuple(run))
                     run = [1, data, out_word]
                 unit.step(0, stats_model.Pixel(valid=1, data=data, sof=int(x == 0 and y == 0),
-                                               eol=int(x == lane.width - 1),
-                                               eof=int(x == lane.width - 1 and y == lane.lines - 1),
+                                               eol=int(x == width - 1),
+                                               eof=int(x == width - 1 and y == lane.lines - 1),
                                                field=field, x=x, y=y))
         lane.records.append((REC_PIXELS,) + tuple(run))
 
@@ -727,6 +729,58 @@ def check_status(scenario):
     for lane in scenario.lanes:
         scenario.lane_read(lane, COMMIT, int(lane.pending), 1)
         scenario.lane_read(lane, STATUS, int(lane.pending) | (lane.stats_ready << 1), 0x7)
+
+
+def check_short_status(scenario, short=()):
+    """STATUS bit 3 (SHORT_SEGMENT) of every lane, set on the lanes named in short."""
+    for lane in scenario.lanes:
+        expect = int(lane.index in short)
+        if lane.unit.stats_short != expect:
+            raise RuntimeError(f"lane {lane.index}: the statistics model gives SHORT_SEGMENT "
+                               f"{lane.unit.stats_short}, the case expects {expect}")
+        scenario.lane_read(lane, STATUS, expect << 3, 0x8)
+
+
+def kept_sums(settings, fields):
+    """Patch sums of one frame from the grid rule of the interface: every segment of
+    8 pixels or more counts, and shorter ones are dropped. fields holds the frame's
+    fields as (raster, line width) pairs."""
+    width_log2 = max(settings.size & 7, 3)
+    height_log2 = (settings.size >> 4) & 7
+    pitch_x = max(settings.pitch_x, 1 << width_log2)
+    pitch_y = max(settings.pitch_y, 1 << height_log2)
+    columns = min(max(settings.grid & 15, 1), 8)
+    rows = min(max(settings.grid >> 4, 1), 6)
+    sums = {}
+    for raster, width in fields:
+        for row in range(rows):
+            first_line = settings.y0 + row * pitch_y
+            for y in range(first_line, min(first_line + (1 << height_log2), len(raster))):
+                for column in range(columns):
+                    first = settings.x0 + column * pitch_x
+                    segment = raster[y][first:min(first + (1 << width_log2), width)]
+                    if len(segment) < stats_model.MIN_SEGMENT:
+                        continue
+                    total = sums.setdefault(8 * row + column, [0, 0, 0])
+                    for data in segment:
+                        for channel, value in enumerate(corr_model.unpack(data)):
+                            total[channel] += value
+    return sums
+
+
+def check_kept_sums(scenario, lane, fields, before, patches):
+    """Compares the model's sums of the lane with kept_sums, and reads the given patches.
+    A patch that keeps no segment in the frame holds its words from before it."""
+    expected = kept_sums(lane.settings, fields)
+    for patch in lane.patches():
+        for channel in range(3):
+            word = 3 * patch + channel
+            value = expected[patch][channel] if patch in expected else before[word]
+            if lane.memory[word] != value:
+                raise RuntimeError(f"lane {lane.index}: the statistics model gives word {word} "
+                                   f"{lane.memory[word]}, the grid rule {value}")
+            if patch in patches:
+                scenario.read32(lane, word, value)
 
 
 def readback_stats(scenario, lane, previous, patches=2):
@@ -1075,7 +1129,87 @@ def interlaced():
             scenario.read(HOST_LOCK, 0)
     for lane in scenario.lanes:
         scenario.read_shadow(lane, (0, LAST_KNOT))
+
+    short_segments(scenario, cameras, charts)
     return scenario
+
+
+def short_cut(lane):
+    """Line width that ends 4 pixels into the lane's last patch column, and that column's patches."""
+    settings = lane.settings
+    column = settings.columns - 1
+    first = settings.x0 + column * settings.step_x
+    if min(first + (1 << settings.width_log2), lane.width) - first < stats_model.MIN_SEGMENT:
+        raise RuntimeError(f"short segments: lane {lane.index}'s last column is short on whole lines")
+    return first + 4, [patch for patch in lane.patches() if patch % 8 == column]
+
+
+def short_segments(scenario, cameras, charts):
+    """Lines cut 4 pixels into a lane's last patch column, so that eol ends a segment under
+    8 pixels there. Those segments are dropped and set STATUS bit 3 of that lane alone."""
+
+    def send(lane, field, short, ends_frame=False):
+        cut = short_cut(lane)[0] if short else lane.width
+        rasters = frame_rasters(scenario, cameras, charts, field=field)
+        scenario.field(rasters, field=field, ends_frame=ends_frame, widths={lane.index: cut})
+        scenario.command(OP_WAIT_VIDEO)
+        return rasters[lane.index], cut
+
+    def end_frame():
+        scenario.solve_all()
+        check_status(scenario)
+
+    # Lane 0, interlaced and solved
+    lane = scenario.lanes[0]
+    short_column = short_cut(lane)[1]
+    if not lane.settings.interlaced:
+        raise RuntimeError("short segments: lane 0 must be interlaced")
+
+    # A frame cut off after a short field 0 keeps the bit, and the next frame start clears it
+    send(lane, 0, True)
+    check_short_status(scenario, (0,))
+    send(lane, 0, False)
+    check_short_status(scenario)
+
+    # Field 0 short, field 1 whole. Field 1 must not clear the bit, and the last column
+    # sums field 1 alone.
+    before = list(lane.memory)
+    fields = [send(lane, 0, True)]
+    check_short_status(scenario, (0,))
+    fields.append(send(lane, 1, False, ends_frame=True))
+    end_frame()
+    check_short_status(scenario, (0,))
+    check_kept_sums(scenario, lane, fields, before, short_column + [0])
+    scenario.read_shadow(lane, (0, LAST_KNOT))
+
+    # Both fields short: the last column keeps no segment and holds its words
+    before = list(lane.memory)
+    fields = [send(lane, 0, True), send(lane, 1, True, ends_frame=True)]
+    end_frame()
+    check_short_status(scenario, (0,))
+    check_kept_sums(scenario, lane, fields, before, short_column)
+
+    # A whole frame clears the bit at its first counted pixel
+    send(lane, 0, False)
+    check_short_status(scenario)
+    send(lane, 1, False, ends_frame=True)
+    end_frame()
+    check_short_status(scenario)
+    scenario.read_shadow(lane, (0, LAST_KNOT))
+
+    # Lane 3 set to progressive while its source sends two fields. Its frame ends with the
+    # short field 0, and the pixels of field 1 are the first counted after that stats_done,
+    # so they clear the bit with no frame start before them.
+    lane = scenario.lanes[3]
+    short_column = short_cut(lane)[1]
+    scenario.lane_write(lane, CTRL, STATS_EN)
+    before = list(lane.memory)
+    fields = [send(lane, 0, True)]
+    check_short_status(scenario, (3,))
+    check_kept_sums(scenario, lane, fields, before, short_column + [0])
+    send(lane, 1, False, ends_frame=True)
+    check_short_status(scenario)
+    end_frame()
 
 
 def main():

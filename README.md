@@ -64,8 +64,6 @@ What does not pass, or was not run (rows of `signoff/pending`):
   421. With commit `67e03ba` the partition's count falls to 336 of 829 (run ZA, not
   signed off); pieces of Metal2 and Metal3 away from a pin and Metal4 in the LUT band
   remain.
-- Top mutant 29 (the statistics unit's short-segment flag) survives the top bench, which
-  makes no short segment; the partition bench kills it.
 - `make signoff` has not yet run through from a clean checkout without a stop.
 
 Partition figures come from run Z, top figures from top run L's whole sign-off
@@ -130,7 +128,7 @@ What is open besides the rows above:
 - the top's clock pin and trunk rule, a run of `make signoff` without a
   stop, and release 1.0 with `doc/release.rst`
 - known weaknesses: the benches take about 45 s under `signoff` against the 40 s aim; the
-  top bench reads `STATUS` under mask 0x7, so it never sees bit 3; the top's Liberty view
+  short-segment stage of the top bench tests the re-arm of `STATUS` bit 3 on lane 3 alone; the top's Liberty view
   has no derate correction at its inputs (`doc/integration.rst`); the hand-off reports
   list a failing figure as an open item but do not fail on it
 

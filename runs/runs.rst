@@ -387,6 +387,11 @@ fixed draw; the numbers moved with the RTL change, the changes did not. Both
 levels pass the bars. Run Y's sign-off (``KNOTS`` = 9) lists partition 24 as a new
 survivor, and partition 90 and 95 for the two below. Run Z's sign-off kills 24 and
 lists 90 and 95 only (30 of 30, 18 of 20).
+Top run L's sign-off lists top 29 as well (28 of 30): the top bench made no
+statistics segment under 8 pixels. The interlaced case now cuts lines 4 pixels
+into a lane's last patch column on lanes 0 and 3 and checks ``STATUS`` bit 3 on
+every lane, and ``signoff run --only mutants`` on commit ``88071dc`` catches it
+(29 of 30, 18 of 20, ``runs/top_mutants_short.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -262,6 +262,30 @@ macros.
      - 40,620 timed endpoints
      -
      - :doc:`rebuild_z_l`, ``signoff_corr_z.txt``, ``own_checks_z.txt``
+   * - ZB
+     - release 1.0: ``make signoff`` in one pass from a clean clone, with the clock balance's
+       stubs given the trunk rule (its DEF equals trial ZA's)
+     - +0.025 (sign-off)
+     - 0
+     - +0.133 slow, +0.034 fast (sign-off)
+     - 0
+     - 0 (router), no open net; SIGNOFF PASS, plain and ``--release``; clock skew 0.170 ns;
+       trunk rule 336 of 829 fail
+     - 40,620 timed endpoints
+     -
+     - :doc:`rebuild_zb_m`, ``signoff_corr_zb.txt``, ``signoff_corr_zb_release.txt``,
+       ``own_checks_zb_m.txt``
+   * - ZC
+     - trial: run ZB's route and five ECO rounds with the trunk guides clipped before every
+       reroute, 4 threads
+     - +0.02 (flow, last round)
+     -
+     - +0.04 (flow, last round)
+     - 0
+     - 0 (router), no open net; trunk rule 212 of 821 fail; no sign-off
+     -
+     -
+     - :doc:`rebuild_zb_m`, ``trunk_guides_zc.txt``
 
 Top runs
 --------
@@ -378,6 +402,15 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0
      - 0 after detailed routing (25 minutes); ECO rounds on run Z's final views
      - :doc:`rebuild_z_l`
+   * - M
+     - release 1.0 on run ZB, in one pass of ``make signoff``; the fifth ECO round buffers 38
+       registers off trunk nets
+     - 0.000 at a lockup latch that borrows (sign-off)
+     - 0
+     - +0.058 fast (sign-off)
+     - 0
+     - 0; SIGNOFF PASS, plain and ``--release``; clock slew 89.61 ps at typical
+     - :doc:`rebuild_zb_m`, ``signoff_top_m.txt``, ``signoff_top_m_release.txt``
 
 Surviving mutants
 -----------------

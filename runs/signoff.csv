@@ -1,30 +1,30 @@
 name,figure,value
 cmc_corr,bench_cycles,7808
-cmc_corr,cell_area_um2,685457
+cmc_corr,cell_area_um2,676000
 cmc_corr,core_area_um2,1.72938e+06
 cmc_corr,die_area_um2,1.81206e+06
 cmc_corr,excepted_endpoints,48
 cmc_corr,exceptions,7
-cmc_corr,hold_slack_ns,0.036427
+cmc_corr,hold_slack_ns,0.03421
 cmc_corr,max_delays_ns,3.6
 cmc_corr,period_ns,7.272
-cmc_corr,power_mw,55.0297
-cmc_corr,setup_slack_ns,0.06033
+cmc_corr,power_mw,53.7346
+cmc_corr,setup_slack_ns,0.024861
 cmc_corr,synth_cells,32545
 cmc_corr,timed_endpoints,40620
-cmc_corr,wire_length_um,1.90908e+06
+cmc_corr,wire_length_um,1.89109e+06
 cmc_top,bench_latency_cycles,15
 cmc_top,bench_solve_cycles,19993
-cmc_top,cell_area_um2,682111
+cmc_top,cell_area_um2,682681
 cmc_top,core_area_um2,9.70367e+06
 cmc_top,die_area_um2,1.0034e+07
 cmc_top,excepted_endpoints,552
 cmc_top,exceptions,20
-cmc_top,hold_slack_ns,0.057275
+cmc_top,hold_slack_ns,0.057515
 cmc_top,max_delays_ns,30.872
 cmc_top,period_ns,7.272
-cmc_top,power_mw,271.91
+cmc_top,power_mw,271.014
 cmc_top,setup_slack_ns,0
 cmc_top,synth_cells,21431
 cmc_top,timed_endpoints,30690
-cmc_top,wire_length_um,4.80468e+06
+cmc_top,wire_length_um,4.8052e+06

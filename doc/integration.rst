@@ -6,7 +6,7 @@ correction partitions ``u_corr0`` to ``u_corr3`` (one ``cmc_corr`` block placed
 four times, with five SRAMs each) and, in the spine between the two rows, the
 solver, the register ring station and the two stages of the 256-bit bus. Signals
 route on Metal1 to Metal5 inside the macro and the supply grid takes TopMetal1 and
-TopMetal2, so no chip signal crosses it. The die of top run L is 3523.68 x
+TopMetal2, so no chip signal crosses it. The die of top run M is 3523.68 x
 2847.60 um (``README.md``). Ports, registers and transfer rules are in
 :doc:`interface`, sizes and budgets in :doc:`spec`.
 
@@ -121,11 +121,11 @@ one arrival behind the pin.
    "insertion delay, slow corner", "2.8 ns", "2.3 ns to the partition pins", "5.1 ns"
    "skew, flat over every ``clk`` register", "0.25 ns", "0.35 ns", "0.6 ns"
 
-On the rebuilt pair (top run L with run Z) the top's tree reaches the partition
-pins at 1.473 to 1.692 ns at the slow corner, and the partition, timed alone
-from an ideal edge at its pin, clocks its registers and SRAMs 2.001 to 2.175 ns
-later. Flat timing over both levels gives an insertion delay of 3.399 ns and a
-skew of 0.517 ns over every ``clk`` register. All of them meet their budgets. ``ring_clk`` reaches only the ring station
+On the release pair (top run M with run ZB) the top's tree reaches the partition
+pins at 1.475 to 1.692 ns at the slow corner, and the partition, timed alone
+from an ideal edge at its pin, clocks its registers and SRAMs 2.005 to 2.175 ns
+later. Flat timing over both levels gives an insertion delay of 3.397 ns and a
+skew of 0.435 ns over every ``clk`` register. All of them meet their budgets. ``ring_clk`` reaches only the ring station
 and its side of the crossing, and the specification sets no insertion or
 skew budget for it. Sign-off drove both clock pins with ``sg13g2_buf_8`` and
 limited clock transitions to 0.5 ns (150 ps at the clock pins at the typical
@@ -239,15 +239,15 @@ Known limits
 The current list is kept in the status section of ``README.md`` and in
 ``signoff/pending``. Those that matter most when placing the macro:
 
-* The top's sign-off (top run L) fails on one register clock pin,
-  ``u_regs/reg_valid[1]``, at 164.56 ps against 150 ps at the typical corner.
-* The top's ``scan_en`` tree misses the half-period budget by up to 3.905 ns at
-  the slow corner, so ``scan_en`` needs more than one functional period to settle
-  before a capture edge. Shift itself is timed at 40 ns and passes.
+* ``scan_en`` is timed against half the 40 ns shift period. Its tree in the top
+  takes about 3 ns from the port to the partitions' pins, so ``scan_en`` must
+  not change within one functional period of a capture edge.
 * Flat timing over both levels passes, with 0.000 ns of setup at a lockup latch
   that borrows in ``func`` at the slow corner.
-* The partition's clock trunk rule is missed on 586 of its 919 trunk nets (run
-  Z). Its skew meets the budget there (0.174 ns against 0.25 ns).
+* The clock trunk rule is missed on 336 of the partition's 829 trunk nets (run
+  ZB) and on 218 of the top's 419 (top run M). The partition's skew meets its
+  budget (0.170 ns against 0.25 ns), and the clock pins' slew meets sign-off's
+  limit at both levels.
 * ``flow/top_views.tcl`` writes the top's Liberty without the input correction
   of ``flow/views.tcl``, so the setup and hold values of the top's own inputs
   leave out the derates on the top's cells. The correction was tried there, and

@@ -216,8 +216,8 @@ channel in the middle.
 .. figure:: ../runs/cmc_top_final.png
    :width: 100%
 
-   ``cmc_top`` from its GDS, TopMetal1 and TopMetal2 left out (top run L, on
-   run Z).
+   ``cmc_top`` from its GDS, TopMetal1 and TopMetal2 left out (top run M, on
+   run ZB).
 
 Inside a partition the data flow from north to south. The statistics macro sits
 in the north-west corner with its pins facing south. The input registers, the
@@ -230,7 +230,7 @@ corners. Every SRAM has a halo of at least 20 um.
 .. figure:: ../runs/cmc_corr_final.png
    :width: 100%
 
-   ``cmc_corr`` from its GDS (run Z): the statistics SRAM in the north-west
+   ``cmc_corr`` from its GDS (run ZB): the statistics SRAM in the north-west
    corner, the four LUT banks in two rows across the south, and the logic between
    them.
 
@@ -274,7 +274,7 @@ wire estimate scaled to extraction, its global route did not converge (top run J
 Within the spine the placer packs the solver to a target density of 0.5. At 0.7
 the repair at global routing filled the solver's area to 87-95% and detailed
 routing did not converge there (top run K), while at 0.5 it routed clean in 25
-minutes (top run L).
+minutes (top run L, and again in top run M).
 The 52% is measured on the partition at global placement (``check_floorplan.py``
 on ``3_global.odb``), because the outline is sized there from the synthesised
 cells, before the clock tree, hold buffers and repair add their area. The
@@ -333,13 +333,13 @@ round, so that the flat skew over both levels stays within 0.6 ns.
      - 1.0%
      - 3%
 
-Run Z, the partition rebuilt from a clean checkout, measures an insertion delay of
-2.001 to 2.175 ns and a skew of 0.174 ns over its registers and SRAMs at the slow
-corner (``check_corr_clock.tcl``), and a static drop of 0.064% on VDD and 0.162%
-on VSS (sign-off). Top run L, built on run Z, reaches the partition pins at
-1.473 to 1.692 ns and drops 0.48% on VDD and 0.46% on VSS. Flat timing over both
-levels gives an insertion delay of 3.399 ns and a skew of 0.517 ns over 20,327
-``clk`` sinks, so every budget of the table is met.
+Run ZB, the partition of release 1.0, measures an insertion delay of 2.005 to
+2.175 ns and a skew of 0.170 ns over its registers and SRAMs at the slow corner
+(``check_corr_clock.tcl``), and a static drop of 0.065% on VDD and 0.164% on VSS
+(sign-off). Top run M, built on run ZB, reaches the partition pins at 1.475 to
+1.692 ns and drops 0.48% on VDD and 0.46% on VSS. Flat timing over both levels
+gives an insertion delay of 3.397 ns and a skew of 0.435 ns over 20,327 ``clk``
+sinks, so every budget of the table is met.
 
 Power grid
 ----------
@@ -429,8 +429,8 @@ repair in ``func`` with ``scan_en`` at 0 and build its tree for slew alone, abou
 3 ns from the port to the partitions' pins. An earlier version of this check
 gave both the top's port and the partition's pin half of the functional period,
 a split that the two levels cannot meet together, and top run L missed it by
-3.905 ns. Under the shift budget run Z has 16.47 ns of setup slack and 0.284 ns
-of hold, and top run L 13.46 ns and 0.275 ns.
+3.905 ns. Under the shift budget run ZB has 16.434 ns of setup slack and 0.280 ns
+of hold, and top run M 13.406 ns and 0.214 ns.
 
 Test
 ----

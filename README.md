@@ -12,7 +12,7 @@ through. The core clock is 137.5 MHz.
 
 ![cmc_top as laid out](runs/cmc_top_final.png)
 
-`cmc_top` from its GDS (top run L, on the partition of run Z), TopMetal1 and TopMetal2
+`cmc_top` from its GDS (top run M, on the partition of run ZB), TopMetal1 and TopMetal2
 left out: the four partitions in two rows with their 20 SRAMs, `u_corr1` and `u_corr3`
 mirrored, the spine between the rows with the solver, the register ring station and the
 bus stages, and margins at the die edges. The partition alone is in
@@ -20,92 +20,91 @@ bus stages, and margins at the die edges. The partition alone is in
 
 ## Status
 
-Not signed off. Both levels at `KNOTS` = 9 are rebuilt from a clean checkout (run Z
-and top run L, `runs/rebuild_z_l.rst`): the partition ends SIGNOFF PASS, the top's
-whole sign-off fails on one clock pin, and the rows of `signoff/pending` stay open. The
-rebuild ran in a clean clone into an empty `build/`, from commit `1f9541e` to commit
-`ed47473`, with four flow faults fixed on the way and only the stages that a fix changed
-run again. Commits `67e03ba` (clock balance, run ZA) and `abb51f7` (the top's trunk-net
-registers, trial L5) came after it and are not in the rebuild's figures.
+Release 1.0 (`doc/release.rst`). Both levels at `KNOTS` = 9 end SIGNOFF PASS, in the
+whole `signoff run` and in `signoff run --release`, on run ZB (partition) and top run M,
+which `make signoff` rebuilt in one pass from a clean clone of commit `33f8a22` with
+commit `88071dc` pulled in before any stage that it changes (`runs/rebuild_zb_m.rst`).
+Every figure below comes from that rebuild unless its row names another run. One own
+check fails on it: the clock trunk rule, the one row left in `signoff/pending`.
 
 What passes:
 
-- The partition, run Z: its whole `signoff run` ends SIGNOFF PASS with 29 checks, DRC and
-  LVS among them (`runs/signoff_corr_z.txt`). Its own checks pass except the clock trunk
-  rule: floorplan, clock skew 0.174 ns and insertion 2.001 to 2.175 ns (budgets 0.25 and
-  2.8 ns), every flop on a chain, the scan shift of all 8 chains, the `scan_en` tree and
-  the four-state reset simulation (`runs/own_checks_z.txt`).
-- The top, top run L on run Z's views: its whole `signoff run` passes 28 checks, DRC,
-  LVS, antennas, timing on the views, IR and power among them, and fails `clocks` on one
-  pin (below), so it ends SIGNOFF FAIL (`runs/signoff_top_l.txt`, `--record`). The
-  top's detailed routing now converges, after its placement density was lowered.
-- Flat timing over both levels (`flat_timing.py`, final netlists and SPEF of run Z and
-  top run L): every mode and corner meets setup and hold, and the flat `clk` skew is
-  0.517 ns over 20,327 sinks (budget 0.6 ns).
+- The partition, run ZB: `signoff run` SIGNOFF PASS with 28 checks and `--release` with
+  29, DRC and LVS among them (`runs/signoff_corr_zb.txt`, `runs/signoff_corr_zb_release.txt`).
+  Its own checks pass except the trunk rule: floorplan, clock skew 0.170 ns and insertion
+  2.005 to 2.175 ns (budgets 0.25 and 2.8 ns), every flop on a chain, the scan shift of
+  all 8 chains, the `scan_en` tree and the four-state reset simulation
+  (`runs/own_checks_zb_m.txt`).
+- The top, top run M on run ZB's views: `signoff run` SIGNOFF PASS with 29 checks and
+  `--release` with 30, DRC, LVS, antennas, clocks, timing on the views, IR and power
+  among them (`runs/signoff_top_m.txt`, `runs/signoff_top_m_release.txt`). The clock pin
+  that failed top run L now has a buffer of its own, and the worst clock pin slew at the
+  typical corner is 89.61 ps against 150 ps.
+- Flat timing over both levels (`flat_timing.py`, final netlists and SPEF of run ZB and
+  top run M): all 8 mode and corner sessions meet setup and hold, and the flat `clk` skew
+  is 0.435 ns over 20,327 sinks (budget 0.6 ns).
 - The top's own checks: floorplan, every flop on a chain (20,474), the scan shift of all 9
-  chains, four-state reset simulation of both netlists and the strict antenna deck
-  (`runs/own_checks_l.txt`). The `scan_en` tree meets half the 40 ns shift period at both
-  levels (`runs/scan_en_shift_zl.txt`); the earlier budget of half the functional period,
-  given to the top's port and the partition's pin alike, could not be met by both.
-- The hand-off of both rebuilt levels (`make handoff`): views, reports and manifest, with
-  29 view checks passing (`runs/handoff_summary_zl.txt`).
-- CI (`make ci`) on clean clones of commits `ec2d376`, `0862426` and `a57ebd9`: 7 of 7
-  steps pass; the commit after the last changes only this README.
+  chains, the strict antenna deck (18 ratios within the 220 that may stand, none over), the
+  four-state reset simulation of both netlists and the `scan_en` tree, which is timed
+  against half the 40 ns shift period at both levels (`doc/spec.rst`).
+- The hand-off of both levels (`make handoff`, run by `make signoff`): views, reports and
+  manifest, with 29 view checks passing (`runs/handoff_summary_zb_m.txt`).
+- CI (`make ci`) on a clean clone of commit `ddfbd40`, with an empty HOME: 7 of 7 steps
+  pass; the commits after it change only records and documents.
 
-What does not pass, or was not run (rows of `signoff/pending`):
+What does not pass (the row of `signoff/pending`):
 
-- The top's sign-off: `clocks` fails on one register clock pin, `u_regs/reg_valid[1]`,
-  at 164.56 ps against 150 ps at the typical corner. The register hangs on a trunk net
-  630 um from its driver. Commit `abb51f7` gives such registers a buffer of their own in
-  the top's fifth ECO round; on a trial of that round on top run L (L5), `clocks`,
-  `slack` and `electrical` pass, but it has no GDS or whole sign-off yet
-  (`runs/signoff_top_l5_trial.txt`).
-- The clock trunk rule fails on 586 of run Z's 919 trunk nets and on 225 of top run L's
-  421. With commit `67e03ba` the partition's count falls to 336 of 829 (run ZA, not
-  signed off); pieces of Metal2 and Metal3 away from a pin and Metal4 in the LUT band
-  remain.
-- `make signoff` has not yet run through from a clean checkout without a stop.
+- The clock trunk rule (Metal4 and Metal5 at double width above the leaf buffers, Metal5
+  only over the LUT band) fails on 336 of run ZB's 829 trunk nets and on 218 of top run
+  M's 419. Three attempts have each lowered the count: clipping the trunks' pin-access
+  guides at the main route, giving the clock balance's stubs the rule, and clipping the
+  guides again before every ECO reroute. The last is a trial (ZC) on run ZB's route,
+  with 212 of 821 left, and is not in the release's flow. What remains is Metal2 and
+  Metal3 more than 2 um from a pin on short nets, where the detailed router leaves its
+  guides, Metal4 in the LUT band, and the top's hub nets, which are routed at default
+  width (`runs/trunk_guides_zc.txt`).
 
-Partition figures come from run Z, top figures from top run L's whole sign-off
-(`runs/signoff_top_l.txt`), flat figures from `flat_timing.py` on both. Both levels'
-sign-off figures are in `runs/signoff.csv`, recorded by top run L's sign-off (`--record`)
-and by run Y, which run Z matches within 2%.
+Partition figures come from run ZB and top figures from top run M, in their whole
+sign-off runs (`runs/signoff_corr_zb.txt`, `runs/signoff_top_m.txt`), and flat figures
+from `flat_timing.py` on both. Both levels' sign-off figures are in `runs/signoff.csv`,
+recorded by those runs (`--record`). The worst paths of each level and of flat timing
+are in `runs/worst_paths.txt`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup +0.092 ns, met | sign-off, run Z |
-| same, fresh | 7.272 ns | +0.263 ns, met | sign-off, run Z |
-| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | met: 0.000 ns at a lockup latch that borrows, no failing endpoint; fresh +0.118 ns | sign-off, top run L |
-| same, flat over both levels | 7.272 ns | met in every mode and corner: 0.000 ns at a lockup latch that borrows, no failing endpoint (`func`, slow); +0.118 ns fresh | `flat_timing.py`, run Z with top run L |
-| hold at the fast corner, aged and fresh | met | partition +0.035 ns (run Z), top +0.057 ns on the views (top run L); flat +0.035 ns | sign-off; `flat_timing.py` |
-| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run L |
-| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run L |
-| partition utilisation, outline | 52%, 1.5:1 wide | 51.9% at global placement (58.6% routed, fill left out), die 1647.36 x 1099.98 um (1.498:1) | `check_floorplan.py` and sign-off, run Z |
-| top die, channels | plain channels of at most 40 um | die 3523.68 x 2847.60 um, channels 39.84 um | `check_top_floorplan.py`, top run L |
-| partition cells | planned 33,000 | 32,545 synthesised | sign-off `size`, run Z |
-| top cells, partitions as black boxes | planned 26,000 | 21,431 synthesised | sign-off `size`, top run L |
-| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 2.001 to 2.175 ns | `check_corr_clock.tcl`, run Z |
-| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.174 ns, met | `check_corr_clock.tcl`, run Z |
-| top insertion to the partition pins | 2.3 ns | 1.473 to 1.692 ns | flow's extraction, top run L |
-| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.399 ns, 0.517 ns, met | `flat_timing.py`, run Z with top run L |
-| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition met; top: 1 of 3,382 pins at 164.56 ps at typical, missed | sign-off `clocks`, run Z and top run L |
-| signal transition | 1 ns | met | sign-off `electrical`, run Z and top run L |
-| pin capacitance | Liberty's limits | met | sign-off `electrical`, run Z and top run L |
-| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.064% VDD, 0.162% VSS (run Z); top 0.48% VDD, 0.46% VSS (top run L); sum 0.54% VDD, 0.62% VSS; ideal supplies at each level's pins | sign-off `ir`, run Z and top run L |
-| power | none | partition 54.0 mW (run Z), top 271.9 mW (top run L, each partition counted at its own 54.0 mW) on the workload | sign-off `power` |
-| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 586 of 919 fail (run Z), 225 of 421 (top run L), missed | `check_clock_rule.py` |
-| `scan_en` tree within half the shift period | 20 ns | setup +16.47 ns, hold +0.284 ns (run Z); setup +13.46 ns, hold +0.275 ns (top run L); met | `scan_en_timing.tcl` of commit `eac02c7` on run Z and top run L (`runs/scan_en_shift_zl.txt`) |
-| routing, LVS, parasitics | clean | clean | sign-off, run Z and top run L |
-| DRC, antennas | clean | clean (run Z, top run L); the top's strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run L) | sign-off, run Z and top run L; `strict_antenna.py` |
-| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run Z); 9 of 9 (top run L with run Z) | `scan_shift_sim.py` |
-| every flop on a chain | all | 4,281 of 4,281 (run Z); 20,474 of 20,474 (top run L) | `check_scan_chains.py` |
-| coverage, lines and branches | 90% each | partition 100% and 99.57% (run Z); top 99.07% and 97.69% (top run L) | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run Z); top 28 of 30 and 18 of 20 (top run L) | sign-off `mutants` |
-| no control output unknown after reset | none | none on the RTL and on the netlists of run Z and top run L | `four_state_sim.py` |
+| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup +0.025 ns, met | sign-off, run ZB |
+| same, fresh | 7.272 ns | +0.301 ns, met | sign-off, run ZB |
+| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | met: 0.000 ns at a lockup latch that borrows, no failing endpoint; fresh +0.126 ns | sign-off, top run M |
+| same, flat over both levels | 7.272 ns | met in every mode and corner: 0.000 ns at a lockup latch that borrows, no failing endpoint (`func`, slow); +0.126 ns fresh | `flat_timing.py`, run ZB with top run M |
+| hold at the fast corner, aged and fresh | met | partition +0.034 ns (run ZB), top +0.058 ns on the views (top run M); flat +0.034 ns | sign-off; `flat_timing.py` |
+| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run M |
+| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run M |
+| partition utilisation, outline | 52%, 1.5:1 wide | 51.9% at global placement (58.3% routed, fill left out), die 1647.36 x 1099.98 um (1.498:1) | `check_floorplan.py` and sign-off, run ZB |
+| top die, channels | plain channels of at most 40 um | die 3523.68 x 2847.60 um, channels 39.84 um | `check_top_floorplan.py`, top run M |
+| partition cells | planned 33,000 | 32,545 synthesised | sign-off `size`, run ZB |
+| top cells, partitions as black boxes | planned 26,000 | 21,431 synthesised | sign-off `size`, top run M |
+| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 2.005 to 2.175 ns | `check_corr_clock.tcl`, run ZB |
+| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.170 ns, met | `check_corr_clock.tcl`, run ZB |
+| top insertion to the partition pins | 2.3 ns | 1.475 to 1.692 ns | flow's final report, top run M |
+| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.397 ns, 0.435 ns, met | `flat_timing.py`, run ZB with top run M |
+| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition 43.3 ps, top 89.6 ps at typical, met | sign-off `clocks`, run ZB and top run M |
+| signal transition | 1 ns | met | sign-off `electrical`, run ZB and top run M |
+| pin capacitance | Liberty's limits | met | sign-off `electrical`, run ZB and top run M |
+| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.065% VDD, 0.164% VSS (run ZB); top 0.482% VDD, 0.459% VSS (top run M); sum 0.547% VDD, 0.623% VSS; ideal supplies at each level's pins | sign-off `ir`, run ZB and top run M |
+| power | none | partition 53.7 mW (run ZB), top 271.0 mW (top run M, each partition counted at its own 53.7 mW) on the workload | sign-off `power` |
+| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 336 of 829 fail (run ZB), 218 of 419 (top run M), missed; 212 of 821 on trial ZC | `check_clock_rule.py` |
+| `scan_en` tree within half the shift period | 20 ns | setup +16.434 ns, hold +0.280 ns (run ZB); setup +13.406 ns, hold +0.214 ns (top run M); met | `scan_en_timing.tcl`, run ZB and top run M |
+| routing, LVS, parasitics | clean | clean | sign-off, run ZB and top run M |
+| DRC, antennas | clean | clean (run ZB, top run M); the top's strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run M) | sign-off, run ZB and top run M; `strict_antenna.py` |
+| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZB); 9 of 9 (top run M with run ZB) | `scan_shift_sim.py` |
+| every flop on a chain | all | 4,281 of 4,281 (run ZB); 20,474 of 20,474 (top run M) | `check_scan_chains.py` |
+| coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZB); top 99.07% and 97.69% (top run M) | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run ZB); top 29 of 30 and 18 of 20 (top run M) | sign-off `mutants` |
+| no control output unknown after reset | none | none on the RTL and on the netlists of run ZB and top run M | `four_state_sim.py` |
 
 Proofs that sign-off leaves open: the partition's `rtl` check rests 258 of 14,001 compare
-points (`u_curves.out_data`) on random cycles (run Z), and the top's rests 1 of 10,821
-(`u_solver.u_sequencer.rows[3]`) on them (top run L).
+points (`u_curves.out_data`) on random cycles (run ZB), and the top's rests 1 of 10,821
+(`u_solver.u_sequencer.rows[3]`) on them (top run M).
 
 What is closed:
 
@@ -113,24 +112,24 @@ What is closed:
   sizing rule, and the specification records the reason, the count and the outline
 - the RTL of both levels at full size, frozen again at commit `fe73c25`, with each change
   since the first freeze listed with its reason in `doc/spec.rst`
-- benches of both levels (partition 12 runs, top 9 runs) passing on the RTL
-- the flow of both levels from synthesis to GDS, views and sign-off, rebuilt from a clean
-  checkout (run Z and top run L), with the partition's Metal5 core straps in place
+- benches of both levels (partition 12 runs, top 9 runs) passing on the RTL, the top's
+  with short statistics segments since commit `88071dc`
+- the flow of both levels from synthesis to GDS, views and sign-off, run through by
+  `make signoff` from a clean checkout without a stop (run ZB and top run M)
 - the own checks, each seen failing on a bad input (`runs/own_checks.rst`,
   `runs/rebuild_y_k.rst`): floorplan, partition clock skew and insertion, clock rule at
   both levels, scan chains traced against the flush, four-state, flat timing, strict
   antennas, supply shorts, `scan_en` timing
-- the hand-off views and reports and their checkers (`make handoff`), and
-  `doc/integration.rst`
+- the hand-off views and reports and their checkers (`make handoff`), `doc/integration.rst`
+  and `doc/release.rst`
 
-What is open besides the rows above:
+What is open besides the row above:
 
-- the top's clock pin and trunk rule, a run of `make signoff` without a
-  stop, and release 1.0 with `doc/release.rst`
-- known weaknesses: the benches take about 45 s under `signoff` against the 40 s aim; the
-  short-segment stage of the top bench tests the re-arm of `STATUS` bit 3 on lane 3 alone; the top's Liberty view
-  has no derate correction at its inputs (`doc/integration.rst`); the hand-off reports
-  list a failing figure as an open item but do not fail on it
+- known weaknesses: the short-segment stage of the top bench tests the re-arm of
+  `STATUS` bit 3 on lane 3 alone; top mutants 19, 91 and 104 and partition mutants 90 and
+  95 survive, each with its reason in `runs/runs.rst`; the top's Liberty view has no
+  derate correction at its inputs (`doc/integration.rst`); the hand-off reports list a
+  failing figure as an open item but do not fail on it; no capture mode is constrained
 
 ## Using it
 
@@ -162,12 +161,16 @@ hand-off views (`make handoff`, into `build/handoff/`). Every flow command logs 
 wall time to `build/stage_times.txt`, and `scripts/stage_times.py` sums it by stage.
 `build/` holds every result and is never committed.
 
-The rebuild of run Z and top run L took 4.4 hours on this 15-core machine from the
-first synthesis to the end of the hand-off, stops and repeated stages included: 2.0
-hours of stage time for the partition (detailed routing 21 minutes, five ECO rounds 62,
-sign-off 24) and 2.8 for the top beside it (detailed routing 26 minutes, five ECO rounds
-53, sign-off 40), with the stage times in `runs/rebuild_z_l_times.txt`. The own checks
-are not in those times; the top's took about 40 minutes without the strict antenna deck.
+`make signoff` ends with a non-zero status while an own check fails, which the
+clock trunk rule does today. The release runs (`signoff run --release`) are listed in
+`doc/release.rst`.
+
+The rebuild of run ZB and top run M took 4.0 hours on this 15-core machine from the
+first synthesis to the end of the hand-off, without a stop: 2.2 hours of stage time for
+the partition (detailed routing 22 minutes, five ECO rounds 59, sign-off 24) and 2.9 for
+the top beside it (detailed routing 33 minutes, five ECO rounds 54, sign-off 36), both
+with the release runs, which ran outside `make` beside them, and 53 minutes of own
+checks and hand-off at the end. The stage times are in `runs/rebuild_zb_m_times.txt`.
 
 ## Layout
 

@@ -49,8 +49,8 @@ What passes:
   against half the 40 ns shift period at both levels (`doc/spec.rst`).
 - The hand-off of both levels (`make handoff`, run by `make signoff`): views, reports and
   manifest, with 29 view checks passing (`runs/handoff_summary_zb_m.txt`).
-- CI (`make ci`) on a clean clone of commit `ddfbd40`, with an empty HOME: 7 of 7 steps
-  pass; the commits after it change only records and documents.
+- CI (`make ci`) on clean clones of commits `ddfbd40` and `1941ce1`, with an empty HOME:
+  7 of 7 steps pass; the commit after the last changes only this README.
 
 What does not pass (the row of `signoff/pending`):
 

@@ -57,6 +57,7 @@ module top_ring #(
   logic [FIFO_BITS-1:0]  fifo_write;
   logic [COUNT_BITS-1:0] fifo_count;
   logic                  fifo_empty;
+  logic [16:0]           fifo_head;
   logic                  head_valid;
   logic                  head_first;
   logic [15:0]           head_data;
@@ -165,8 +166,19 @@ module top_ring #(
   // Forwarding FIFO with bypass
   assign fifo_empty = (fifo_count == '0);
   assign head_valid = ~fifo_empty | forward;
-  assign head_first = fifo_empty ? in_header : fifo_word[fifo_read][16];
-  assign head_data  = fifo_empty ? in_data : fifo_word[fifo_read][15:0];
+  // Read mux over the words that exist
+  // Indexing the array by fifo_read left synthesis a fourth mux input with no word behind it.
+  always_comb begin
+    fifo_head = fifo_word[FIFO_DEPTH-1];
+    for (int word = 0; word < FIFO_DEPTH - 1; word++) begin
+      if (fifo_read == FIFO_BITS'(word)) begin
+        fifo_head = fifo_word[word];
+      end
+    end
+  end
+
+  assign head_first = fifo_empty ? in_header : fifo_head[16];
+  assign head_data  = fifo_empty ? in_data : fifo_head[15:0];
   assign head_go    = ~reply_go & head_valid & (~head_first | (idle_run == 2'd3));
   assign push       = forward & ~(fifo_empty & head_go);
   assign pop        = ~fifo_empty & head_go;

@@ -26,4 +26,4 @@ top_supply_layer = "TopMetal1"
 
 [[goal]]
 figure = "die_area_um2"
-max = 2046400
+max = 1812100

@@ -70,4 +70,4 @@ max = 16
 
 [[goal]]
 figure = "die_area_um2"
-max = 10750000
+max = 10034100

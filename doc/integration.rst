@@ -80,8 +80,8 @@ a path must take no more than the max figure and no less than the min of 0 ns.
 .. csv-table:: Port budgets in ns, max / min
    :header: "Ports", "Dir", "Clock", "Edge", "``func``", "``shift``", "Driver or load"
 
-   "``vin0_*`` to ``vin3_*`` (36 each)", "in", "``clk``", "north", "2.9 / 0.0", "2.9 / 0.0", "``sg13g2_buf_8``"
-   "``vout0_*`` to ``vout3_*`` (36 each)", "out", "``clk``", "south", "3.6 / 0.0", "3.6 / 0.0", "20 fF"
+   "``vin0_*`` to ``vin3_*`` (35 each)", "in", "``clk``", "north", "2.9 / 0.0", "2.9 / 0.0", "``sg13g2_buf_8``"
+   "``vout0_*`` to ``vout3_*`` (35 each)", "out", "``clk``", "south", "3.6 / 0.0", "3.6 / 0.0", "20 fF"
    "``bus_in_data[255:0]``, ``bus_in_valid``", "in", "``clk``", "west, at the spine", "4.0 / 0.0", "4.0 / 0.0", "``sg13g2_buf_8``"
    "``bus_out_data[255:0]``, ``bus_out_valid``", "out", "``clk``", "east, at the spine", "3.3 / 0.0", "3.3 / 0.0", "20 fF"
    "``ring_in_data[15:0]``, ``ring_in_valid``", "in", "``ring_clk``", "north, west end", "16.0 / 0.0", "16.0 / 0.0", "``sg13g2_buf_8``"
@@ -189,9 +189,9 @@ Scan hook-up
 Every flop is a scan flop. The top has nine chains on ``scan_in[8:0]`` and
 ``scan_out[8:0]``, with ``scan_en`` and ``test_mode`` shared by both levels.
 Chains 0 to 7 run on ``clk``. Each starts with the top's own ``clk`` flops and
-then carries chain j of every partition, about 3,300 flops a chain
-(``flow/scan_stitch.tcl``, ``mk/signoff.mk``). Chain 8 runs on ``ring_clk`` and
-holds the top's ``ring_clk`` flops. A lockup latch (``sg13g2_dllrq_1``, named
+then carries chain j of every partition (``flow/scan_stitch.tcl``). On top run M
+these chains hold 2,537 to 2,542 flops (``runs/own_checks_zb_m.txt``). Chain 8
+runs on ``ring_clk`` and holds the top's ``ring_clk`` flops. A lockup latch (``sg13g2_dllrq_1``, named
 ``scan_lockup_*``) is placed wherever a chain passes from one clock tree to
 another, that is from the top into a partition and from one partition into the
 next.

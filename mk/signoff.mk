@@ -56,7 +56,8 @@ endef
 
 # The own checks on the results that exist.
 # The scan shift counts the partition's flops once, though the top holds four copies, so the top's
-# run is given its cycles. Each of its clk chains carries four partition chains, about 3,300 flops.
+# run is given its cycles. Each of its clk chains carries four partition chains,
+# 2,537 to 2,542 flops on top run M.
 # The partition's outline was sized at placement, before the tree and repair add about seven points
 # of utilisation, so that database gives its utilisation.
 TOP_SHIFT_CYCLES := 5000

@@ -281,10 +281,18 @@ cells, before the clock tree, hold buffers and repair add their area. The
 README gives the final utilisation of the routed partition beside it.
 
 The partitions route signals on Metal1 to Metal5 and block those layers, so no
-top-level signal crosses a partition. Video for the south row's inputs runs down
-the north channel and video from the north row's outputs down the south channel,
-68 nets each. A plain channel is at most 40 um wide, which holds about 166 tracks
-on Metal2 and Metal4 at the kit's pitch.
+top-level signal crosses a partition. A near lane (``vin0``, ``vin1``, ``vout2``,
+``vout3``) has its registers in the margin over its partition's own pins. The far
+lanes, the south row's inputs and the north row's outputs, have their registers
+near the die's corners on their partition's side, and their wires run down the
+outer margin, west for ``vin2`` and ``vout0`` and east for ``vin3`` and
+``vout1``, and along the spine to the partition's pins. The west and east
+margins therefore carry about 140 nets where the far lanes pass the partitions'
+register ports. The channel between the columns is left to the clock and the
+partitions' ``clk`` and ``rst_n``. With the far lanes in it, global routing
+overflowed at the channel's mouth on the spine (``flow/top_floorplan.tcl``). A
+plain channel is at most 40 um wide, which holds about 166 tracks on Metal2 and
+Metal4 at the kit's pitch.
 
 Clock tree
 ----------

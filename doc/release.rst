@@ -31,17 +31,27 @@ out, and the plain runs above include them. Every figure, with the run that made
 it, is in the table of targets in ``README.md``.
 
 The own checks ran on the same databases (``runs/own_checks_zb_m.txt``). All pass
-except the clock trunk rule.
+except the clock trunk rule, so the release is not signed off (see below).
 
 What stays open
 ---------------
 
-The clock trunk rule is missed at both levels: 336 of the partition's 829 trunk
-nets and 218 of the top's 419 have wire off Metal4 and Metal5 or narrower than
-double width, or Metal4 over the LUT band. The rule is a routing discipline for
-the clock, and the figures it protects are met. The partition's skew is 0.170 ns
-against 0.25 ns, the flat skew over both levels 0.435 ns against 0.6 ns, and the
-worst clock pin slew at the typical corner 89.61 ps against sign-off's 150 ps.
+The clock trunk rule belongs to the 15-year service grade. Clock nets above the
+leaf buffers switch every cycle for the whole service life, so they must run on
+Metal4 and Metal5 at double width (Metal5 only over the LUT band), and only pin
+access within 2 um of a pin shape may use a lower layer or the default width.
+Release 1.0 fails the rule at both levels, on 336 of the partition's 829 trunk
+nets (run ZB) and on 218 of the top's 419 (top run M). Each of them has wire off
+Metal4 and Metal5 or narrower than double width, or Metal4 over the LUT band. The clock
+skew and slew limits are met at both levels, but they do not stand in for the
+rule, which is there for the wires' service life.
+
+Release 1.0 is therefore not signed off in the statement of work's sense, which
+asks for one clean ``make signoff`` with SIGNOFF PASS at every level and the
+project's own checks passing. Both levels pass ``signoff``, but ``make signoff``
+ends with a non-zero status because the own check of the trunk rule fails at
+both levels.
+
 Three attempts have each lowered the count. The third, clipping the trunks'
 guides again before every ECO reroute, left 212 of 821 on a trial and is not in
 the release's flow (``runs/rebuild_zb_m.rst``). The row stays in

@@ -190,3 +190,54 @@ resets and frame formats. Each is listed with what the design does about it.
        ends a frame. The specification now says when the host sets it.
      - partition bench, one and two fields a frame with both settings
      - partition bench runs ``fields`` and ``stats`` pass
+
+Clock trunk rule
+----------------
+
+Release 1.0 misses the clock trunk rule on 336 of run ZB's 829 trunk nets and on
+218 of top run M's 419, and trial ZC, which clips the trunk guides before every
+ECO reroute, still leaves 212 of 821 (``runs/trunk_guides_zc.txt``). The causes
+that remain are listed here in the same form. A net can fail in more than one
+way, so the counts add up to more than 212. None of the fixes is in the flow yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - Metal5 alone cannot reach the flops in the LUT band. Metal4 runs
+       north-south and Metal5 east-west, and Metal4 is blocked over the banks,
+       so a trunk needs some Metal4 inside the band to reach the flops there.
+       65 of trial ZC's 212 failing nets have Metal4 in the band.
+     - high
+     - The rule allows Metal4 in the band. Trunks run along the band on Metal5
+       where they can, and every routed run reports the trunks' Metal4 length
+       inside the band beside the band's Metal4 usage from global routing.
+     - release 1.1 rebuild
+     - open
+   * - T2
+     - The router cannot take short trunk nets up to Metal4 and Metal5, and it
+       leaves them on Metal1 to Metal3 more than 2 um from a pin. 158 of trial
+       ZC's 212 failing nets are of this kind.
+     - high
+     - The tree's structure removes them. Clock gates drive small flop
+       clusters directly, and a branch's delay is balanced by the size of one
+       buffer instead of a chain of adjacent buffers.
+     - release 1.1 rebuild
+     - open
+   * - T3
+     - The top's hub nets are routed at default width (``flow/top_route.tcl``,
+       "Clock nets at the hub"). Their branches leave the hub side by side
+       through the channel mouths, where the router gave up the double-width
+       rule one net at a time and then stopped (GRT-0183).
+     - high
+     - The hub's branches leave the hub on separate tracks, the channel mouths
+       get the capacity for them, and the hub nets keep the double-width rule.
+     - release 1.1 rebuild
+     - open

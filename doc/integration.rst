@@ -244,10 +244,10 @@ The current list is kept in the status section of ``README.md`` and in
   not change within one functional period of a capture edge.
 * Flat timing over both levels passes, with 0.000 ns of setup at a lockup latch
   that borrows in ``func`` at the slow corner.
-* The clock trunk rule is missed on 336 of the partition's 829 trunk nets (run
-  ZB) and on 218 of the top's 419 (top run M). The partition's skew meets its
-  budget (0.170 ns against 0.25 ns), and the clock pins' slew meets sign-off's
-  limit at both levels.
+* The clock trunk rule of the 15-year service grade is missed on 336 of the
+  partition's 829 trunk nets (run ZB) and on 218 of the top's 419 (top run M),
+  so release 1.0 is not signed off (:doc:`release`). Skew and clock pin slew
+  meet their limits at both levels.
 * ``flow/top_views.tcl`` writes the top's Liberty without the input correction
   of ``flow/views.tcl``, so the setup and hold values of the top's own inputs
   leave out the derates on the top's cells. The correction was tried there, and

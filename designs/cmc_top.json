@@ -80,7 +80,8 @@
       "+test=ring_reset +seed=6",
       "+test=core_reset +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2",
-      "+test=foreign +seed=9"
+      "+test=foreign +seed=9",
+      "+test=busy +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

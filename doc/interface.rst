@@ -688,6 +688,12 @@ What the host sees:
   executed after the release, so its response simply comes later. An access to a
   partition that is still in reset waits in the same way, because the
   partition's ``reg_ready`` is low. There is no time-out.
+  The station hands a held request to ``clk`` at the fifth ``ring_clk`` edge after
+  the top's ``clk`` logic leaves reset (its second ``clk`` edge after ``rst_n``
+  rises), because the release reaches the station's side of the crossing through
+  a ``ring_clk`` reset synchroniser and then a two-flop synchroniser of the link
+  state. A request whose data word arrives later is handed over two edges after
+  that word, as usual.
 * If ``rst_n`` falls after the station has handed a request to ``clk`` and before
   the acknowledge is back, the station sends the response with bit 13 of its
   header set (outcome unknown). A read response then carries 0, a write response

@@ -164,6 +164,7 @@
       "ring_reset": run_ring_reset();
       "core_reset": run_core_reset();
       "resets": run_resets();
+      "busy": run_busy();
       "foreign": run_foreign();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -180,7 +181,9 @@
       fail($sformatf("statistics word at %h reads %h, expected %h or %h", address, {high, low}, first, second));
   endtask
 
-  task automatic solve_wait(input logic [3:0] guard, input logic [3:0] enabled);
+  // The busy period starts at the first frame's eof, or at period_start where it is given
+  task automatic solve_wait(input logic [3:0] guard, input logic [3:0] enabled,
+                            input int unsigned period_start = 0);
     logic [15:0] status;
     int unsigned eof_first;
     int unsigned busy_edge;
@@ -200,6 +203,8 @@
     for (int lane = 0; lane < LANES; lane++)
       if (enabled[lane] && frame_eof_lane[lane] < eof_first)
         eof_first = frame_eof_lane[lane];
+    if (period_start != 0)
+      eof_first = period_start;
     while (clk_cycle < frame_eof_last + 64)
       @(negedge clk);
 
@@ -337,6 +342,49 @@
     wait_video_idle(40000);
     if (solves_timed != 0)
       $display("FIGURE solve_cycles %0d", solve_figure);
+  endtask
+
+  // One busy period over 2^16 cycles, so that SOLVER_CYCLES carries into bit 16. All four
+  // inputs are enabled and every lane ends a frame while the others are solved, so the queue
+  // never runs empty. With one patch a frame has at most one neutral patch, fewer than
+  // SOLVER_MIN_NEUTRAL (3), so every solve fails its guard and the period is made of short
+  // solves.
+  localparam int BUSY_CYCLES = 66000;
+
+  task automatic run_busy();
+    int unsigned period_start;
+    int frames;
+
+    solve_figure = 0;
+    solves_timed = 0;
+    video_synthetic = 1'b1;
+    power_on_reset();
+    video_enable = 1'b0;
+    wait_video_idle(4000);
+    video_flat = 1'b1;
+    video_flat_data = {10'd600, 10'd400, 10'd200};
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane_address(lane, STATS_X0), 16'h0000);
+      reg_write(lane_address(lane, STATS_Y0), 16'h0000);
+      reg_write(lane_address(lane, STATS_SIZE), 16'h0003);
+      reg_write(lane_address(lane, STATS_GRID), 16'h0011);
+      reg_write(lane_address(lane, CTRL), 16'h0004);
+    end
+    reg_write(SOLVER_CTRL, 16'h000F);
+
+    start_fields(4'b1111, 1'b1);
+    wait_fields_ended(4'b1111, 0);
+    period_start = frame_eof_first;
+    frames = 1;
+    while (clk_cycle < period_start + BUSY_CYCLES) begin
+      start_fields(4'b1111, 1'b1);
+      wait_fields_ended(4'b1111, 0);
+      frames++;
+    end
+    solve_wait(4'b1111, 4'b1111, period_start);
+    $display("busy period: %0d frames on each lane", frames);
+    if (solve_figure <= 32'h10000)
+      fail($sformatf("busy period of %0d cycles does not reach bit 16 of SOLVER_CYCLES", solve_figure));
   endtask
 
   // Bus with core resets in mid-traffic
@@ -602,6 +650,133 @@
     repeat (40) @(negedge ring_clk);
     if (host_rx_q.size() != 0)
       fail($sformatf("stray response %h after the last cut request", host_rx_q[0]));
+
+    release_sweep();
+  endtask
+
+  // Requests around the release of a core reset
+
+  function automatic realtime clk_edge_time(input int unsigned edge_number);
+    return (real'(edge_number) - 0.5) * clk_period_ns;
+  endfunction
+
+  function automatic realtime clk_edge_distance(input realtime time_ns);
+    realtime offset;
+    offset = time_ns + clk_period_ns / 2.0;
+    offset = offset - clk_period_ns * $floor(offset / clk_period_ns);
+    return offset < clk_period_ns - offset ? offset : clk_period_ns - offset;
+  endfunction
+
+  // The station hands a request on at the fifth ring_clk edge after the top's clk logic
+  // leaves reset (its second clk edge after rst_n rises) at the earliest, and otherwise
+  // two edges after the request's data word. The time from the hand-over to the response
+  // depends only on the phase of the hand-over edge to clk, which repeats every second
+  // ring_clk edge, so an undisturbed read handed over on an edge of the same parity gives
+  // the exact response edge. Ring edges drift against clk by 4 ps a cycle. A trial with an
+  // edge within a quarter nanosecond of a clk edge is not judged, because the drift between
+  // the trial and its reference could move that edge across.
+  localparam int RELEASE_OFFSETS = 8;
+  localparam int RELEASE_PASSES = 2;
+  localparam realtime RELEASE_MARGIN_NS = 0.25;
+
+  task automatic release_trial(input int offset, output bit judged);
+    int unsigned release_ring;
+    int unsigned core_edge;
+    int unsigned first_ring;
+    int unsigned data_edge;
+    int unsigned handover;
+    int unsigned answer;
+    int unsigned base;
+    int unsigned latency;
+    realtime release_ns;
+    realtime closest;
+    logic [47:0] request;
+    logic [47:0] reference;
+    logic [47:0] packet;
+    bit got;
+
+    judged = 1'b0;
+    if (ring_tx_q.size() != 0 || host_rx_q.size() != 0)
+      fail("ring traffic still pending before a release trial");
+
+    // The release falls at a random point of the ring_clk cycle before release_ring, away
+    // from clk edges. The reset starts six cycles earlier, so a request held over it was
+    // never seen by a live link.
+    release_ring = ring_cycle + 10;
+    release_ns = ring_edge_time(release_ring) - 1.0 - real'($urandom % 3700) / 100.0;
+    while (clk_edge_distance(release_ns) < 0.5)
+      release_ns = release_ns + 0.6;
+    core_edge = clk_edge_after(release_ns) + 1;
+    first_ring = ring_edge_after(clk_edge_time(core_edge));
+
+    // The data word is sampled from two edges before the release edge to five after it
+    data_edge = release_ring - 2 + offset;
+    handover = data_edge + 2 > first_ring + 4 ? data_edge + 2 : first_ring + 4;
+
+    while ($realtime < ring_edge_time(release_ring - 6) + 5.0)
+      @(negedge clk);
+    assert_core_reset();
+    request = host_request(1'b0, SOLVER_PIVOT, 16'($urandom));
+    send_at_edge(request, data_edge - 2);
+    #(release_ns - $realtime);
+    release_core_reset();
+    wait_host_packet(ring_timeout, got, packet);
+    if (ring_header_edge != data_edge - 2)
+      fail($sformatf("release trial request sampled at ring edge %0d, not at %0d", ring_header_edge, data_edge - 2));
+    if (!got || packet == request) begin
+      fail($sformatf("read sent %0d edges after a core release was %s", offset, got ? "sent back" : "lost"));
+      return;
+    end
+    if (response_matches(request, packet) && packet[15:0] != 16'h0100)
+      fail($sformatf("SOLVER_PIVOT reads %h after a core reset", packet[15:0]));
+    if (packet[45])
+      fail($sformatf("read sent %0d edges after a core release answered with the outcome unknown", offset));
+    answer = host_packet_edge + 1;
+
+    // Reference read, handed over on an edge of the same parity
+    repeat (4) @(negedge ring_clk);
+    base = ring_cycle + 3;
+    if ((base + 4 - handover) % 2 != 0)
+      base++;
+    reference = host_request(1'b0, SOLVER_PIVOT, 16'($urandom));
+    send_at_edge(reference, base);
+    wait_host_packet(ring_timeout, got, packet);
+    if (!got || packet == reference || ring_header_edge != base) begin
+      fail($sformatf("reference read after a release trial was %s", got ? "sent back or late" : "lost"));
+      return;
+    end
+    void'(response_matches(reference, packet));
+    latency = host_packet_edge + 1 - (base + 4);
+
+    closest = clk_period_ns;
+    for (int unsigned edge_number = first_ring - 1; edge_number <= base + 12; edge_number++)
+      if (clk_edge_distance(ring_edge_time(edge_number)) < closest)
+        closest = clk_edge_distance(ring_edge_time(edge_number));
+    if (closest < RELEASE_MARGIN_NS)
+      return;
+    judged = 1'b1;
+    if (answer != handover + latency)
+      fail($sformatf("read with its data word %0d edges after the release edge answered at ring edge %0d, expected %0d (handed over at edge %0d, first ring edge after the clk logic's release %0d, %0d edges to the answer)",
+                     int'(data_edge) - int'(release_ring), answer, handover + latency, handover, first_ring,
+                     latency));
+  endtask
+
+  // Every offset of the data word from two edges before the release edge to five after it
+  task automatic release_sweep();
+    int judged_count;
+    bit judged;
+    judged_count = 0;
+    for (int pass = 0; pass < RELEASE_PASSES; pass++)
+      for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+        release_trial(offset, judged);
+        if (judged)
+          judged_count++;
+        repeat (2 + $urandom % 8) @(negedge ring_clk);
+      end
+    $display("core release: %0d of %0d trials judged, requests held to the fifth ring edge after the clk logic's release",
+             judged_count, RELEASE_PASSES * RELEASE_OFFSETS);
+    if (judged_count < RELEASE_PASSES * RELEASE_OFFSETS / 2)
+      fail($sformatf("only %0d release trials judged, too many ring edges close to clk edges", judged_count));
   endtask
 
   // Resets at their minimum length, alone and together

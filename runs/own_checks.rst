@@ -72,6 +72,17 @@ recorded here. The sign-off command's own checks are not in this list.
      - bench copies that send a ring access one edge early, send it twice, or
        ignore its timing
      - BENCH FAIL in each case
+   * - top bench, core release sweep (run ``core_reset``)
+     - scratch RTL copy with ``u_cdc.u_core_reset_ring`` bypassed
+     - "read with its data word -2 edges after the release edge answered at ring
+       edge 3462, expected 3464", 8 of 16 trials, BENCH FAIL
+   * - top bench, run ``busy``
+     - sign-off's top mutant 91 (``SOLVER_CYCLES`` bit 16 stuck at 0)
+     - "SOLVER_CYCLES gives 3552 cycles from the first eof, the ring polls 69044
+       to 69176", BENCH FAIL
+   * - ``tests/formal/prove_sequencer.sh``
+     - its control task ``idle``, a sequencer copy that sets ``valid`` while idle
+     - failed assertion ``original == mutant`` at step 2, as the task expects
 
 The chain-balance rule of ``check_floorplan.py`` allows four flops of spread
 between chains, because the stitch keeps a synchroniser's second stage beside

@@ -426,12 +426,26 @@ into a lane's last patch column on lanes 0 and 3 and checks ``STATUS`` bit 3 on
 every lane, and ``signoff run --only mutants`` on commit ``88071dc`` catches it
 (29 of 30, 18 of 20, ``runs/top_mutants_short.txt``).
 
+Commit ``2711f1c`` answers the three top survivors left after that run.
+``signoff run signoff/cmc_top.toml --only mutants -j 3`` on it catches 29 of 30
+and 19 of 20 (``runs/top_mutants_tb.txt``). The new run ``busy`` catches top 91.
+Top 104 still survives in sign-off, whose own proof stays undecided, and
+``tests/formal/prove_sequencer.sh`` proves it equivalent. Top 19 survives. Its
+note names the select net by one alias of the ``test_mode`` net that every
+synchroniser shares, and the net it changes, ``u_corr0.u_curves.rst_n``, is the
+output of partition 0's own reset synchroniser. The core release sweep added to
+``core_reset`` checks the ring side's synchroniser of the core reset
+(``u_cdc.u_core_reset_ring``). A scratch bench build with that synchroniser
+bypassed fails the sweep in 8 of its 16 trials (answers two ring edges early),
+but sign-off's mutant 19 passes it. The rows below give each top survivor as the
+report names it.
+
 .. list-table::
    :header-rows: 1
 
    * - Level, mutant
      - Change
-     - Why no test catches it
+     - What catches it, or why nothing does
    * - partition 24 (run Y)
      - the statistics unit's pixel count wraps instead of saturating at 7
      - every kept segment in run Y's cases was a multiple of 8 pixels long. The
@@ -446,14 +460,32 @@ every lane, and ``signoff run --only mutants`` on commit ``88071dc`` catches it
      - ``u_curves.out_valid`` loses its reset
      - the stage before it is held in reset until two edges after the release, so
        the flop is loaded with 0 before anything reads it
-   * - top 19
-     - lane 0's reset synchroniser bypassed
-     - every input of the partition comes from top flops that leave reset on the
-       same edge
-   * - top 91
+   * - top 19: rtl/cmc_reset_sync.sv:23: u_cdc.u_core_reset_ring.test_mode stuck
+       at 1 as the condition of 'test_mode ? rst_n : stage2', in the logic of
+       u_corr0.u_curves.rst_n
+     - partition 0 leaves reset on the edge at which ``rst_n`` rises instead of
+       two ``clk`` edges later
+     - not caught. Every input of the partition comes from top flops that leave
+       reset on the same second edge, and in the two cycles between, the
+       partition sees ``vin_valid`` and ``reg_valid`` low, so it stays in its
+       reset state. The flags that the top's input registers load without a reset
+       reach only logic gated by ``p0_valid``. Not proved equivalent either
+   * - top 91: rtl/solver_queue.sv:92: u_solver.u_queue.counter[16] stuck at 0 in
+       'counter + 32'd1', in the logic of u_solver.u_queue.counter (Yosys's $add,
+       pin A, bit 16 of 32)
      - ``SOLVER_CYCLES`` bit 16
-     - needs a busy period over 65,536 cycles, about 4.5 s more bench time
-   * - top 104
-     - the sequencer's ``valid`` set a few cycles early
-     - looks equivalent (``valid`` is read only in states that this one cannot
-       reach first); not proved
+     - caught by run ``busy`` (``+test=busy +seed=10``). All four inputs stay
+       queued for 69,090 cycles, and ``SOLVER_CYCLES`` is checked against the
+       ring polls, which the mutant's count misses by about 65,536. The run adds 518 us of
+       simulation, about 2.3 s of bench time
+   * - top 104: rtl/solver_sequencer.sv:417: the case match for 'if (completed)
+       begin' stuck at 1 as the condition of 'if (completed) begin', in the logic
+       of u_solver.u_sequencer.valid
+     - the sequencer's ``valid`` set while the last write of the running
+       equations still waits for the port
+     - equivalent. ``valid`` is read only in ``IDLE`` and ``UPDATE_READ``, which
+       the sequencer reaches only after that write completes.
+       ``tests/formal/prove_sequencer.sh`` proves the sequencer and its mutant
+       equal on every output by k-induction (depth 3, from a start of zeros, all
+       inputs free), and its control task, with ``valid`` set while idle, fails
+       on an output as it must

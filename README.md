@@ -112,8 +112,9 @@ What is closed:
   sizing rule, and the specification records the reason, the count and the outline
 - the RTL of both levels at full size, frozen again at commit `fe73c25`, with each change
   since the first freeze listed with its reason in `doc/spec.rst`
-- benches of both levels (partition 12 runs, top 9 runs) passing on the RTL, the top's
-  with short statistics segments since commit `88071dc`
+- benches of both levels (partition 12 runs, top 10 runs) passing on the RTL, the top's
+  with short statistics segments since commit `88071dc` and with a solver busy period
+  over 2^16 cycles since commit `2711f1c`
 - the flow of both levels from synthesis to GDS, views and sign-off, run through by
   `make signoff` from a clean checkout without a stop (run ZB and top run M)
 - the own checks, each seen failing on a bad input (`runs/own_checks.rst`,
@@ -126,8 +127,9 @@ What is closed:
 What is open besides the row above:
 
 - known weaknesses: the short-segment stage of the top bench tests the re-arm of
-  `STATUS` bit 3 on lane 3 alone; top mutants 19, 91 and 104 and partition mutants 90 and
-  95 survive, each with its reason in `runs/runs.rst`; the top's Liberty view has no
+  `STATUS` bit 3 on lane 3 alone; top mutants 19 and 104 (the latter proved equivalent
+  by `tests/formal/prove_sequencer.sh`) and partition mutants 90 and 95 survive, each
+  with its reason in `runs/runs.rst`; the top's Liberty view has no
   derate correction at its inputs (`doc/integration.rst`); the hand-off reports list a
   failing figure as an open item but do not fail on it; no capture mode is constrained
 
@@ -137,7 +139,8 @@ Tools needed: the machine's `signoff` command (the project's sign-off: only its
 SIGNOFF PASS counts), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`, with the
 flow platform folder in `$FLOW_HOME` (sign-off and the routed stages read its
-copy of the cell Liberty).
+copy of the cell Liberty). The proof in `tests/formal` needs SymbiYosys with Yices
+and ABC.
 
 The test command is `make ci`. It runs, with the two levels side by side, the
 function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`),

@@ -142,7 +142,8 @@ $(CORR)/5_global_route.odb: $(CORR)/5_global_route.digest
 
 global-route: $(CORR)/5_global_route.odb
 
-# Layers and width of the clock trunk on the routed tree
+# Layers of the clock trunk on the global route's guides. Guides carry no width, so this run ends
+# FAIL and only its layer misses are of use.
 check-clock-rule: $(CORR)/5_global_route.odb
 	timeout 10m openroad -python -exit scripts/check_clock_rule.py $<
 

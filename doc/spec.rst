@@ -111,7 +111,9 @@ derate. Setup is closed at the slow corner (``slow_1p08V_125C``) in ``func`` and
 modes, which covers hold with and without the ageing derate. Setup uncertainty is
 0.22 ns and hold uncertainty 0.05 ns on every clock. Transitions are limited to
 1.0 ns on data nets and 0.5 ns on clock nets. Clock nets above the leaf buffers
-route on Metal4 and Metal5 at double width.
+route on Metal4 and Metal5 at double width. Only wiring within 2 um of a pin
+shape, which is the via stack of the pin access, may use another layer or the
+default width.
 
 Resets
 ------

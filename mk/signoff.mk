@@ -77,6 +77,7 @@ check-own-corr:
 	$(call own_check,corr_floorplan,timeout 10m openroad -python -exit scripts/check_floorplan.py $(CORR)/3_global.odb)
 	$(call own_check,corr_clock,CORR=$(CORR) timeout 10m openroad -no_init -exit scripts/check_corr_clock.tcl)
 	$(call own_check,clock_rule_corr,timeout 10m openroad -python -exit scripts/check_clock_rule.py $(CORR)/6_final.odb)
+	$(call own_check,clock_rule_bad_input,$(MAKE) --no-print-directory check-clock-rule-bad CORR_DB=$(CORR)/6_final.odb CHECK_DIR=$(OWN_LOGS)/bad_trunk)
 	$(call own_check,scan_chains_corr,timeout 10m openroad -python -exit scripts/check_scan_chains.py $(CORR)/6_final.odb)
 	$(call own_check,scan_en_corr,LEVEL=cmc_corr BUILD=$(CORR) NUM_THREADS=2 timeout 15m openroad -no_init -exit scripts/scan_en_timing.tcl)
 	@if [ -f $(OWN_LOGS)/failed_corr ]; then echo "check-own-corr: FAIL"; exit 1; fi

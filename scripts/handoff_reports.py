@@ -543,8 +543,8 @@ def read_corr_clock(path):
             "lines": [line for line in lines if line.startswith("clock:")]}
 
 
-NET_ROW = re.compile(r"(\S+)\s+(clk|ring_clk)\s+(trunk|mixed|partition|leaf)\s+(\S+)\s+(detailed|global|none)\s+"
-                     r"([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(\S+)\s+(\S+)\s+([\d.]+)\s+(ok|leaf|FAIL: .+)$")
+NET_ROW = re.compile(r"(\S+)\s+(clk|ring_clk)\s+(trunk|partition)\s+(\S+)\s+(detailed|global|none)\s+([\d.]+)\s+(\S+)\s+"
+                     r"(\S+)\s+(\S+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(ok|FAIL .+)$")
 
 
 def read_clock_rule(path):
@@ -554,7 +554,8 @@ def read_clock_rule(path):
     state = "banner"
     nets = []
     totals = []
-    result = {"nets": None, "violations": None, "verdict": None, "level": None}
+    errors = []
+    result = {"nets": None, "violations": None, "verdict": None, "level": None, "band": [], "fail_count": None}
     for number_, line in enumerate(lines, 1):
         where = f"{shown(path)}:{number_}"
         if state == "banner":
@@ -566,10 +567,10 @@ def read_clock_rule(path):
                 continue
             raise ReportError(f"{where}: cannot read {line}")
         if state == "header":
-            if re.match(r"clock rule: \d+ selected nets$", line):
+            if line.startswith("clock rule: trunk width "):
                 continue
-            if re.match(r"net\s+root\s+kind\s+rule\s+route\s+other\s+Metal4\s+Metal5\s+M4 width\s+M5 width\s+keep-out\s+"
-                        r"result$", line):
+            if re.match(r"net\s+root\s+kind\s+rule\s+route\s+length\s+gcells\s+driver\s+master\s+Metal4\s+Metal5\s+"
+                        r"band M4\s+result$", line):
                 state = "nets"
                 continue
             raise ReportError(f"{where}: no net table header, found {line}")
@@ -585,42 +586,49 @@ def read_clock_rule(path):
         if state == "totals":
             if re.match(r"root\s+kind\s+nets\s+fail$", line):
                 continue
-            found = re.match(r"(clk|ring_clk)\s+(\w+)\s+(\d+)\s+(\d+)$", line)
+            found = re.match(r"(clk|ring_clk)\s+(trunk|partition|mixed|leaf)\s+(\d+)\s+(\d+|-)$", line)
             if found:
-                totals.append((found.group(1), found.group(2), int(found.group(3)), int(found.group(4))))
+                failed = int(found.group(4)) if found.group(4) != "-" else 0
+                totals.append((found.group(1), found.group(2), int(found.group(3)), failed))
                 continue
             found = re.match(r"clock rule: (\d+) clock nets from .+: (\d+) trunk \((\d+) into partition clk pins\), "
-                             r"(\d+) leaf$", line)
+                             r"(\d+) mixed, (\d+) leaf$", line)
             if found:
-                result["nets"] = (int(found.group(1)), int(found.group(2)), int(found.group(3)), int(found.group(4)))
-                continue
-            found = re.match(r"clock rule: (\d+) trunk nets, (\d+) violations$", line)
-            if found:
-                result["violations"] = int(found.group(2))
+                total, trunks, into, mixed, leaves = (int(value) for value in found.groups())
+                result["nets"] = (total, trunks, into, mixed + leaves)
                 state = "list"
                 continue
             raise ReportError(f"{where}: cannot read {line}")
         if state == "list":
-            if line.startswith("  "):
+            if line.startswith("clock rule: failing nets by kind: "):
+                continue
+            if line.startswith(("clock rule: LUT band ", "clock rule: no LUT band at this level")):
+                result["band"].append(line)
+                continue
+            if line.startswith("clock rule: error: "):
+                errors.append(line)
+                continue
+            found = re.match(r"clock rule: (\d+) of (\d+) trunk nets fail$", line)
+            if found:
+                result["fail_count"] = (int(found.group(1)), int(found.group(2)))
                 continue
             found = re.match(r"clock rule: (PASS|FAIL)$", line)
             if found:
                 result["verdict"] = found.group(1)
                 state = "end"
                 continue
-            if line == "clock rule: no trunk nets found, the tree is not built":
-                continue
             raise ReportError(f"{where}: cannot read {line}")
         if state == "end" and line.strip():
             raise ReportError(f"{where}: text after the verdict: {line}")
-    if result["verdict"] is None or result["nets"] is None or result["violations"] is None:
+    if result["verdict"] is None or result["nets"] is None or result["fail_count"] is None:
         raise ReportError(f"{shown(path)}: no totals or verdict line, the check did not finish")
-    if len(nets) != result["nets"][0] or sum(total for _, _, total, _ in totals) != len(nets):
-        raise ReportError(f"{shown(path)}: {len(nets)} net rows, {result['nets'][0]} nets in the totals")
-    failed = sum(1 for row in nets if row[11].startswith("FAIL"))
-    if failed != sum(fail for _, _, _, fail in totals):
+    if len(nets) != result["nets"][1] or sum(total for _, kind, total, _ in totals if kind in ("trunk", "partition")) != len(nets):
+        raise ReportError(f"{shown(path)}: {len(nets)} net rows, {result['nets'][1]} trunk nets in the totals")
+    failed = sum(1 for row in nets if row[-1].startswith("FAIL"))
+    if failed != sum(fail for *_, fail in totals) or result["fail_count"] != (failed, len(nets)):
         raise ReportError(f"{shown(path)}: {failed} failing rows, {sum(fail for *_, fail in totals)} in the totals")
-    result.update({"rows": nets, "totals": totals, "failed": failed, "text": text})
+    result.update({"rows": nets, "totals": totals, "failed": failed, "violations": failed + len(errors),
+                   "errors": errors, "text": text})
     return result
 
 

@@ -27,8 +27,13 @@ recorded here. The sign-off command's own checks are not in this list.
      - stitched netlist with one chain link broken
      - 1 of 8 chains fails to flush
    * - ``scripts/check_clock_rule.py``
-     - the clock tree before the trunk rule and routing
-     - 597 of 597 trunk nets reported without the rule and unrouted, exit 1
+     - the baseline's routed partition (``6_1_route.odb``) spoiled by
+       ``scripts/bad_trunk_db.py`` (``make check-clock-rule-bad``): a 6 um
+       Metal3 detour on the trunk net ``clk`` and a 6 um Metal4 stub at the
+       kit's width on another trunk net, both at least 12 um from any pin
+     - exit 1, both nets listed ("off-layer Metal3 6.0 um, via Metal3-Metal4
+       x1" and "narrow Metal4 6.0 um"), 91 of 467 trunk nets failing against
+       89 of 467 on the unspoiled copy (``runs/clock_rule_base.txt``)
    * - ``scripts/four_state_sim.py``
      - RTL copies of ``corr_input`` without the ``p0_valid`` reset and of
        ``top_ring`` without the ``ring_out_valid`` reset, a top netlist with one

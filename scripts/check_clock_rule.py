@@ -361,8 +361,10 @@ def main(path):
         # Driver and loads in one global route cell
         cells = "-"
         if cell_at is not None:
-            pins = [iterm for iterm in net.getITerms() if not DIODE_CELL.match(iterm.getInst().getMaster().getName())]
-            cells = str(len({cell_at(*iterm.getAvgXY()[1:]) for iterm in pins if iterm.getAvgXY()[0]}))
+            pins = [iterm.getBBox() for iterm in net.getITerms()
+                    if not DIODE_CELL.match(iterm.getInst().getMaster().getName())]
+            pins += [bterm.getBBox() for bterm in net.getBTerms()]
+            cells = str(len({cell_at(box.xCenter(), box.yCenter()) for box in pins}))
 
         driver, master = driver_of(net)
         rule = net.getNonDefaultRule()

@@ -29,7 +29,7 @@ its end.
    "layout", "``cmc_corr.gds``", "``cmc_top.gds``, partitions merged in", "``flow/gds.py``, ``flow/top_gds.py``"
    "netlist", "``cmc_corr.v``", "``cmc_top.v``, partitions as instances", "``flow/final.tcl``, ``flow/top_final.tcl``"
    "parasitics", "``cmc_corr_CORNER.spef``", "``cmc_top_CORNER.spef``", "``flow/final.tcl``, ``flow/top_final.tcl``"
-   "abstract", "``cmc_corr.lef``, TopMetal1 supply pins", "``cmc_top.lef``, TopMetal2 supply pins", "``flow/views.tcl``, ``flow/top_views.tcl``"
+   "abstract", "``cmc_corr.lef``, TopMetal1 supply pins", "``cmc_top.lef``, TopMetal2 supply pins", "``flow/views.tcl``, ``flow/top_views.tcl``, antenna areas by ``flow/lef_antenna.py``"
    "timing", "``cmc_corr_CORNER.lib``", "``cmc_top_CORNER.lib``", "``flow/views.tcl``, ``flow/top_views.tcl``"
    "constraints", "``cmc_corr_MODE.sdc``", "``cmc_top_MODE.sdc``", "``flow/top_views.tcl``"
    "manifest", "``build/handoff/manifest.tsv``, both folders", "", "``scripts/manifest.py``"
@@ -46,6 +46,24 @@ pin itself. The clock tree is propagated, so the arcs carry the insertion delay.
 therefore moves every setup and hold value of the partition's inputs by what the
 derates add on its own cells (about 0.13 ns of setup at the register port).
 
+Both abstracts carry antenna areas, so that the chip's antenna check sees the
+gates behind each input pin and the driver behind each output pin.
+``write_abstract_lef`` writes none, and ``flow/lef_antenna.py`` adds them in the
+same make step from the level's database. An input gets ``ANTENNAGATEAREA``, the
+sum of the gate areas of every cell or macro input on its net inside the level,
+and an output gets ``ANTENNADIFFAREA``, the diffusion area of the output that
+drives it. The values are read at run time from the kit's cell and SRAM LEFs, and
+for the partition pins inside the top from the partition's abstract. They are
+written without a layer, so the checker counts them on every layer. Antenna
+diodes inside a level are not counted at its inputs, so the chip protects those
+nets itself. No ``ANTENNAPARTIALMETALAREA`` is written, because OpenROAD's
+``check_antennas`` leaves it out of a block pin's ratios: a 200 um Metal2 wire to
+a block pin of 0.2 um2 gate area read a ratio of 200.10 with and without 40 um2
+of partial metal. On the tree database (4_cts) of a partition run from commit
+``8ec3231``, the inputs had
+0.1092 to 2.9016 um2 of gate area (``clk``, two ``sg13g2_buf_16``) and the outputs
+0.6324 to 2.8272 um2 of diffusion.
+
 The SDC files are each sign-off mode's constraints as sign-off reads them: the
 mode's SDC with ``AGED`` at 1 (0 in the fresh modes), the case analysis of the
 mode and the port budgets tied to a reference register. Sign-off picks that
@@ -57,7 +75,8 @@ register nearest the mean at every corner, so that one file serves a mode. A
 stage that made it, the commit (marked ``-dirty`` when tracked files had changes)
 and its sha256. ``scripts/check_views.py`` then checks the views against each
 other. It compares the LEF outline and pins with the GDS, the LEF pins with the
-netlist's ports, the supply pins with the level's top metal, each SDC's names with
+netlist's ports, the supply pins with the level's top metal, the antenna areas
+of every signal pin of the abstract, each SDC's names with
 the netlist, each Liberty file's pins and arcs with the ports and each SPEF's nets
 with the netlist, and it confirms that the partition views are those the top was
 built with. ``make check-handoff`` runs it again, and

@@ -103,8 +103,9 @@ if {$stage eq "global"} {
   puts "route: $moved cells moved from the channel's mouths to the spine"
 
   # Antenna diodes at the partitions' edges
-  # The abstract carries no antenna areas, so the checker cannot see the gates behind a partition's
-  # inputs or the gates that its outputs drive. A diode goes beside each of those pins.
+  # The abstract's antenna areas hold no layer, so the checker cannot tell on which layer the
+  # partition's wiring reaches the gates behind its inputs. A diode goes beside each input pin
+  # and beside each gate that an output drives.
   set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
   foreach inst [$block getInsts] {

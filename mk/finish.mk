@@ -30,15 +30,19 @@ $(CORR)/6_final.gds: $(CORR)/6_gds.digest
 
 gds: $(CORR)/6_final.gds
 
-# Timing views, one session a corner. The slow session also writes the abstract, netlist and SDC.
+# Timing views, one session a corner. The slow session also writes the abstract, netlist and SDC,
+# and flow/lef_antenna.py then gives the abstract's pins their antenna areas.
+LEF_ANTENNA = timeout 10m openroad -python -exit flow/lef_antenna.py
+
 $(CORR)/6_views.digest: $(CORR)/6_final.odb FORCE
-	$(call digest,$< $(foreach corner,$(VIEW_CORNERS),$(CORR)/6_final_$(corner).spef) flow/views.tcl flow/view_derates.tcl flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON))
+	$(call digest,$< $(foreach corner,$(VIEW_CORNERS),$(CORR)/6_final_$(corner).spef) flow/views.tcl flow/view_derates.tcl flow/lef_antenna.py flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON))
 
 $(HANDOFF)/cmc_corr_%.lib: $(CORR)/6_views.digest
 	$(OPENROAD_ENV) CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(CORR)/logs/6_views_$*.log
 
 $(HANDOFF)/cmc_corr_slow.lib $(HANDOFF)/cmc_corr.lef $(HANDOFF)/cmc_corr.v $(HANDOFF)/cmc_corr.sdc &: $(CORR)/6_views.digest
 	$(OPENROAD_ENV) CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(CORR)/logs/6_views_slow.log
+	$(LEF_ANTENNA) $(CORR)/6_final.odb $(HANDOFF)/cmc_corr.lef 2>&1 | tee -a $(CORR)/logs/6_views_slow.log
 
 views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/cmc_corr_$(corner).lib) $(HANDOFF)/cmc_corr.lef
 
@@ -46,13 +50,14 @@ views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/cmc_corr_$(corner).lib) $(HAN
 EARLY := $(CORR)/handoff_4_cts
 
 $(CORR)/4_views.digest: $(CORR)/4_cts.odb FORCE
-	$(call digest,$< flow/views.tcl flow/view_derates.tcl flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON))
+	$(call digest,$< flow/views.tcl flow/view_derates.tcl flow/lef_antenna.py flow/signoff_libs.tcl $(CORR_SDC_INPUTS) $(COMMON))
 
 $(EARLY)/cmc_corr_%.lib: $(CORR)/4_views.digest
 	$(OPENROAD_ENV) VIEW_SOURCE=4_cts CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(CORR)/logs/4_views_$*.log
 
 $(EARLY)/cmc_corr_slow.lib $(EARLY)/cmc_corr.lef $(EARLY)/cmc_corr.v $(EARLY)/cmc_corr.sdc &: $(CORR)/4_views.digest
 	$(OPENROAD_ENV) VIEW_SOURCE=4_cts CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(CORR)/logs/4_views_slow.log
+	$(LEF_ANTENNA) $(CORR)/4_cts.odb $(EARLY)/cmc_corr.lef 2>&1 | tee -a $(CORR)/logs/4_views_slow.log
 
 early-views: $(foreach corner,$(VIEW_CORNERS),$(EARLY)/cmc_corr_$(corner).lib) $(EARLY)/cmc_corr.lef
 

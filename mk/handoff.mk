@@ -30,7 +30,8 @@ HANDOFF_CORR_INPUTS = $(CORR)/6_final.odb $(CORR)/6_final.gds $(CORR)/6_final.v 
   $(CORR_VIEWS)/cmc_corr.lef
 HANDOFF_TOP_INPUTS = $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/6_final_$(corner).spef)
-HANDOFF_SCRIPTS := flow/top_views.tcl flow/common.tcl flow/signoff_libs.tcl $(wildcard constraints/*.sdc)
+HANDOFF_SCRIPTS := flow/top_views.tcl flow/lef_antenna.py flow/common.tcl flow/signoff_libs.tcl \
+  $(wildcard constraints/*.sdc)
 
 # The stages are not prerequisites here: a run folder is taken as its stages left it, and a
 # missing file stops the hand-off with the target that makes it.
@@ -64,10 +65,14 @@ $(HANDOFF_TOP_COPIES) &: $(HANDOFF_DIR)/inputs.digest
 	$(call handoff_step,copy_cmc_top,$(HANDOFF_COPY_TOP))
 
 # The top's abstract and timing models, one session a corner
+# The abstract's antenna areas count the partitions' pins by the partition's own abstract.
 HANDOFF_VIEWS_RUN = NUM_THREADS=$(NUM_THREADS) $(OPENROAD) flow/top_views.tcl
+HANDOFF_ANTENNA_RUN = timeout 10m openroad -python -exit flow/lef_antenna.py $(TOP)/6_final.odb $(HANDOFF_TOP)/cmc_top.lef \
+  --macro-lef $(HANDOFF_CORR)/cmc_corr.lef
 
-$(HANDOFF_TOP)/cmc_top.lef: $(HANDOFF_DIR)/inputs.digest
-	$(call handoff_step,cmc_top.lef,DESIGN=cmc_top VIEW=abstract ODB=$(TOP)/6_final.odb VIEW_DIR=$(HANDOFF_TOP) $(HANDOFF_VIEWS_RUN))
+$(HANDOFF_TOP)/cmc_top.lef: $(HANDOFF_DIR)/inputs.digest $(HANDOFF_CORR_COPIES)
+	$(call handoff_step,cmc_top.lef,DESIGN=cmc_top VIEW=abstract ODB=$(TOP)/6_final.odb VIEW_DIR=$(HANDOFF_TOP) \
+	  $(HANDOFF_VIEWS_RUN) && $(HANDOFF_ANTENNA_RUN))
 
 $(HANDOFF_TOP)/cmc_top_%.lib: $(HANDOFF_DIR)/inputs.digest $(HANDOFF_CORR_COPIES) $(HANDOFF_TOP_COPIES)
 	$(call handoff_step,cmc_top_$*.lib,DESIGN=cmc_top VIEW=liberty CORNER=$* ODB=$(TOP)/6_final.odb \

@@ -278,7 +278,7 @@ class Lef:
 
     def parse_pin(self, words, index):
         name = words[index]
-        pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+        pin = {"direction": None, "use": "SIGNAL", "shapes": [], "gate_area": [], "diff_area": []}
         self.pins[name] = pin
         index += 1
         layer = None
@@ -292,6 +292,15 @@ class Lef:
             elif word == "USE":
                 pin["use"] = words[index + 1]
                 index += 3
+            elif word in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                try:
+                    value = float(words[index + 1])
+                except (IndexError, ValueError):
+                    raise ViewError(f"{self.path}: {word} of pin {name} not understood")
+                pin["gate_area" if word == "ANTENNAGATEAREA" else "diff_area"].append(value)
+                index = self.statement_end(words, index, name)
+            elif word.startswith("ANTENNA"):
+                index = self.statement_end(words, index, name)
             elif word == "LAYER":
                 layer = words[index + 1]
                 index += 3
@@ -309,6 +318,13 @@ class Lef:
             else:
                 index += 1
         raise ViewError(f"{self.path}: pin {name} has no END")
+
+    def statement_end(self, words, index, name):
+        while index < len(words) and words[index] != ";":
+            index += 1
+        if index == len(words):
+            raise ViewError(f"{self.path}: statement of pin {name} without ';'")
+        return index + 1
 
 
 # GDS with the kit's layer map
@@ -636,6 +652,29 @@ def check_level(folder, level, numbers, liberty):
         supply = {name: sum(1 for layer, box in pin["shapes"] if layer == SUPPLY_LAYER[level])
                   for name, pin in lef.pins.items() if pin["use"] in ("POWER", "GROUND")}
         record(level, "ports", misses, f"{len(netlist.ports)} ports; {SUPPLY_LAYER[level]} supply shapes {supply}")
+
+    # Antenna areas of the signal pins
+    # The top's antenna check sees only what the abstract states, and takes an input without a
+    # gate area as a pin without a rule.
+    if lef:
+        misses = []
+        signal = {name: pin for name, pin in lef.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+        inputs = [name for name, pin in signal.items() if pin["direction"] == "INPUT"]
+        outputs = [name for name, pin in signal.items() if pin["direction"] == "OUTPUT"]
+        no_gate = [name for name in inputs if not any(value > 0 for value in signal[name]["gate_area"])]
+        no_diff = [name for name in outputs if not any(value > 0 for value in signal[name]["diff_area"])]
+        others = [name for name, pin in signal.items() if pin["direction"] not in ("INPUT", "OUTPUT")]
+        if no_gate:
+            misses.append(f"{len(no_gate)} inputs without ANTENNAGATEAREA: {sample(no_gate)}")
+        if no_diff:
+            misses.append(f"{len(no_diff)} outputs without ANTENNADIFFAREA: {sample(no_diff)}")
+        if others:
+            misses.append(f"pins neither input nor output: {sample(others)}")
+        gates = [max(signal[name]["gate_area"]) for name in inputs if name not in no_gate]
+        detail = f"{len(inputs)} inputs, {len(outputs)} outputs"
+        if gates:
+            detail += f", gate area {min(gates):g} to {max(gates):g} um2"
+        record(level, "antenna areas", misses, detail)
 
     # SDC per mode
     held_everywhere = None

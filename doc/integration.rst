@@ -46,6 +46,16 @@ pin itself. The clock tree is propagated, so the arcs carry the insertion delay.
 therefore moves every setup and hold value of the partition's inputs by what the
 derates add on its own cells (about 0.13 ns of setup at the register port).
 
+The top's Liberty views get the same correction in ``flow/top_views.tcl``. Each
+input value moves by what the derates add on the top's own data and clock paths to
+the edge register, reset synchroniser or partition pin where the input ends, and a
+partition's check values enter as its view gives them, already corrected. The
+correction has not yet run on a top database. Run by ``flow/top_views.tcl`` on the
+partition's tree database (4_cts, commit ``8ec3231``) in place of a top, it moved
+all 297 input values, setup by 0.04 to 0.20 ns and hold by 0.11 to 0.15 ns. A
+value that the paths without derates do not repeat stops the step (FLW-51) and
+leaves no view.
+
 Both abstracts carry antenna areas, so that the chip's antenna check sees the
 gates behind each input pin and the driver behind each output pin.
 ``write_abstract_lef`` writes none, and ``flow/lef_antenna.py`` adds them in the

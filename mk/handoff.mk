@@ -30,7 +30,7 @@ HANDOFF_CORR_INPUTS = $(CORR)/6_final.odb $(CORR)/6_final.gds $(CORR)/6_final.v 
   $(CORR_VIEWS)/cmc_corr.lef
 HANDOFF_TOP_INPUTS = $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/6_final_$(corner).spef)
-HANDOFF_SCRIPTS := flow/top_views.tcl flow/lef_antenna.py flow/common.tcl flow/signoff_libs.tcl \
+HANDOFF_SCRIPTS := flow/top_views.tcl flow/view_derates.tcl flow/lef_antenna.py flow/common.tcl flow/signoff_libs.tcl \
   $(wildcard constraints/*.sdc)
 
 # The stages are not prerequisites here: a run folder is taken as its stages left it, and a

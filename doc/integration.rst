@@ -63,16 +63,22 @@ same make step from the level's database. An input gets ``ANTENNAGATEAREA``, the
 sum of the gate areas of every cell or macro input on its net inside the level,
 and an output gets ``ANTENNADIFFAREA``, the diffusion area of the output that
 drives it. The values are read at run time from the kit's cell and SRAM LEFs, and
-for the partition pins inside the top from the partition's abstract. They are
-written without a layer, so the checker counts them on every layer. Antenna
-diodes inside a level are not counted at its inputs, so the chip protects those
-nets itself. No ``ANTENNAPARTIALMETALAREA`` is written, because OpenROAD's
-``check_antennas`` leaves it out of a block pin's ratios: a 200 um Metal2 wire to
-a block pin of 0.2 um2 gate area read a ratio of 200.10 with and without 40 um2
-of partial metal. On the tree database (4_cts) of a partition run from commit
-``8ec3231``, the inputs had
-0.1092 to 2.9016 um2 of gate area (``clk``, two ``sg13g2_buf_16``) and the outputs
-0.6324 to 2.8272 um2 of diffusion.
+for the partition pins inside the top from the partition's abstract. On the tree
+database (4_cts) of a partition run from commit ``8ec3231``, the inputs had 0.1092
+to 2.9016 um2 of gate area (``clk``, two ``sg13g2_buf_16``) and the outputs 0.6324
+to 2.8272 um2 of diffusion.
+
+The areas are written without a layer, and antenna diodes inside a level are not
+counted at its inputs. OpenROAD's ``check_antennas`` reads no layer on a pin's
+gate or diffusion area, and it leaves ``ANTENNAPARTIALMETALAREA`` out of a block
+pin's ratios, so no partial metal area is written. In a test with a 200 um Metal2 wire to a block pin of
+0.2 um2 gate area, the ratio read 200.10 with and without 40 um2 of partial metal,
+and 0.5 um2 of diffusion given on Metal4 still cleared the Metal2 wire. In the
+routed partition of the same run (6_1_route), 28 of the 77 input nets and 45 of
+the 62 output nets also have wiring above their pin's layer, so a gate or driver
+may join such a pin only through higher metal. The top therefore keeps its diode
+beside each partition input and beside each gate that a partition output drives
+(``flow/top_route.tcl``).
 
 The SDC files are each sign-off mode's constraints as sign-off reads them: the
 mode's SDC with ``AGED`` at 1 (0 in the fresh modes), the case analysis of the

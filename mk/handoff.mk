@@ -101,12 +101,13 @@ HANDOFF_STAGES = \
   --stage 'cmc_corr/*.gds' '6_gds (flow/gds.py)' \
   --stage 'cmc_corr/*.v' '6_final (flow/final.tcl)' \
   --stage 'cmc_corr/*.spef' '6_final (flow/final.tcl)' \
-  --stage 'cmc_corr/*.lef' '6_views (flow/views.tcl)' \
+  --stage 'cmc_corr/*.lef' '6_views (flow/views.tcl, flow/lef_antenna.py)' \
   --stage 'cmc_corr/*.lib' '6_views (flow/views.tcl)' \
   --stage 'cmc_corr/*.sdc' 'handoff (flow/top_views.tcl)' \
   --stage 'cmc_top/*.gds' '6_gds (flow/top_gds.py)' \
   --stage 'cmc_top/*.v' '6_final (flow/top_final.tcl)' \
   --stage 'cmc_top/*.spef' '6_final (flow/top_final.tcl)' \
+  --stage 'cmc_top/*.lef' 'handoff (flow/top_views.tcl, flow/lef_antenna.py)' \
   --stage 'cmc_top/*' 'handoff (flow/top_views.tcl)'
 
 HANDOFF_MANIFEST = python3 scripts/manifest.py $(HANDOFF_DIR) --out $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_STAGES) \

@@ -81,9 +81,9 @@ beside each partition input and beside each gate that a partition output drives
 (``flow/top_route.tcl``). On the routed top of the same rebuild (5_route), laid out
 on the abstract without areas, ``check_antennas`` given the partition's areas
 finds no violation. With the 564 diodes at the partition pins disconnected, it
-finds 23 nets into partition inputs (``vin_data`` of ``u_corr2`` and ``u_corr3``,
-``reg_wdata`` of ``u_corr0``), where without the areas it found 5 nets and none
-at a partition pin.
+finds 23 nets into partition inputs (video inputs of ``u_corr2`` and ``u_corr3``,
+register data of ``u_corr0``), where without the areas it found 5 nets and none at
+a partition pin.
 
 The SDC files are each sign-off mode's constraints as sign-off reads them: the
 mode's SDC with ``AGED`` at 1 (0 in the fresh modes), the case analysis of the

@@ -63,6 +63,74 @@ proc scan_distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Visiting order of points from start to end: nearest neighbour from the start, then 2-opt moves
+# that keep the first and last links as they are. Returns the points' indices.
+proc scan_path {points start end} {
+    if {[llength $points] < 3} {
+        return [lsearch -all $points *]
+    }
+    set left [lsearch -all $points *]
+    set first [lindex [lsort -real -index 1 [lmap k $left {list $k [scan_distance [lindex $points $k] $start]}]] 0 0]
+    set left [lsearch -all -inline -not -exact $left $first]
+    set last [lindex [lsort -real -index 1 [lmap k $left {list $k [scan_distance [lindex $points $k] $end]}]] 0 0]
+    set left [lsearch -all -inline -not -exact $left $last]
+
+    set order [list $first]
+    set here [lindex $points $first]
+    while {[llength $left] > 0} {
+        set best 0
+        set nearest inf
+        set position 0
+        foreach k $left {
+            set distance [scan_distance [lindex $points $k] $here]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $position
+            }
+            incr position
+        }
+        lappend order [lindex $left $best]
+        set here [lindex $points [lindex $left $best]]
+        set left [lreplace $left $best $best]
+    }
+    lappend order $last
+
+    set xs [lmap k $order {lindex $points $k 0}]
+    set ys [lmap k $order {lindex $points $k 1}]
+    set size [llength $order]
+    for {set pass 0} {$pass < 200} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $size - 3} {incr i} {
+            set ax [lindex $xs $i]
+            set ay [lindex $ys $i]
+            set bx [lindex $xs $i+1]
+            set by [lindex $ys $i+1]
+            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+            for {set j [expr {$i + 2}]} {$j < $size - 1} {incr j} {
+                set cx [lindex $xs $j]
+                set cy [lindex $ys $j]
+                set dx [lindex $xs $j+1]
+                set dy [lindex $ys $j+1]
+                if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
+                    < $ab + abs($cx - $dx) + abs($cy - $dy)} {
+                    set from [expr {$i + 1}]
+                    set xs [lreplace $xs $from $j {*}[lreverse [lrange $xs $from $j]]]
+                    set ys [lreplace $ys $from $j {*}[lreverse [lrange $ys $from $j]]]
+                    set order [lreplace $order $from $j {*}[lreverse [lrange $order $from $j]]]
+                    set bx [lindex $xs $i+1]
+                    set by [lindex $ys $i+1]
+                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} {
+            break
+        }
+    }
+    return $order
+}
+
 # Chains per clock port, numbered in this order; the top gives {clk 8 ring_clk 1}
 set scan_inputs [lsearch -all -inline -regexp [lmap port [$block getBTerms] {$port getName}] {^scan_in\[}]
 if {![info exists ::scan_clock_chains]} {
@@ -106,6 +174,14 @@ foreach clock [array names flops] {
         }
         set load [lindex $loads 0]
         set next [[$load getInst] getName]
+        # Stages in two different fences are pipeline stages set apart on purpose, such as the
+        # top's bus stages at the spine's two ends, and no synchroniser. Kept together, each pair
+        # would add a link back across the die.
+        set groups [list [$inst getGroup] [[$load getInst] getGroup]]
+        if {[info exists ::scan_order] && $::scan_order eq "nearest" && "NULL" ni $groups
+            && [[lindex $groups 0] getName] ne [[lindex $groups 1] getName]} {
+            continue
+        }
         if {[[$load getMTerm] getName] eq "D" && [info exists domain($next)]
             && $domain($next) eq $clock && ![info exists previous($next)]} {
             set following([$inst getName]) [$load getInst]
@@ -208,24 +284,86 @@ for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
     set input_location [lrange [$input_port getFirstPinLocation] 1 2]
     set output_location [lrange [$output_port getFirstPinLocation] 1 2]
 
-    # Flop segment turned so that it starts near scan_in and, without blocks, ends near scan_out
-    set segment [concat {*}$chain_units($chain)]
-    set start [[lindex $segment 0] getLocation]
-    set end [[lindex $segment end] getLocation]
-    set forward [scan_distance $input_location $start]
-    set backward [scan_distance $input_location $end]
-    if {![info exists appended($chain)]} {
-        set forward [expr {$forward + [scan_distance $end $output_location]}]
-        set backward [expr {$backward + [scan_distance $start $output_location]}]
-    }
-    if {$backward < $forward} {
-        set segment [concat {*}[lreverse $chain_units($chain)]]
+    set pending [expr {[info exists appended($chain)] ? $appended($chain) : {}}]
+    set block_order {}
+    if {[info exists ::scan_order] && $::scan_order eq "nearest"} {
+        # Flops in placement order from scan_in to the first block's scan_in, or to scan_out
+        # without blocks. The link into the first block passes a lockup latch with half a period,
+        # so that block is the one whose scan_in lies nearest the chain's flops. The blocks after
+        # it follow by nearest scan_in.
+        set points {}
+        foreach unit $chain_units($chain) {
+            set x 0
+            set y 0
+            foreach inst $unit {
+                lassign [$inst getLocation] inst_x inst_y
+                set x [expr {$x + double($inst_x) / [llength $unit]}]
+                set y [expr {$y + double($inst_y) / [llength $unit]}]
+            }
+            lappend points [list $x $y]
+        }
+        set end $output_location
+        if {[llength $pending] > 0} {
+            set nearest inf
+            foreach pair $pending {
+                lassign $pair inst j
+                set pin [lrange [[$inst findITerm "scan_in\[$j\]"] getAvgXY] 1 2]
+                foreach point $points {
+                    if {[scan_distance $point $pin] < $nearest} {
+                        set nearest [scan_distance $point $pin]
+                        set first_block $pair
+                        set end $pin
+                    }
+                }
+            }
+            set block_order [list $first_block]
+            lassign $first_block inst j
+            set here [lrange [[$inst findITerm "scan_out\[$j\]"] getAvgXY] 1 2]
+            set rest [lsearch -all -inline -not -exact $pending $first_block]
+            while {[llength $rest] > 0} {
+                set nearest inf
+                for {set k 0} {$k < [llength $rest]} {incr k} {
+                    lassign [lindex $rest $k] other other_j
+                    set there [lrange [[$other findITerm "scan_in\[$other_j\]"] getAvgXY] 1 2]
+                    if {[scan_distance $here $there] < $nearest} {
+                        set nearest [scan_distance $here $there]
+                        set next $k
+                    }
+                }
+                lappend block_order [lindex $rest $next]
+                lassign [lindex $rest $next] other other_j
+                set here [lrange [[$other findITerm "scan_out\[$other_j\]"] getAvgXY] 1 2]
+                set rest [lreplace $rest $next $next]
+            }
+        }
+        set best_order [scan_path $points $input_location $end]
+        set segment [concat {*}[lmap k $best_order {lindex $chain_units($chain) $k}]]
+    } else {
+        # Flop segment turned so that it starts near scan_in and, without blocks, ends near scan_out
+        set segment [concat {*}$chain_units($chain)]
+        set start [[lindex $segment 0] getLocation]
+        set end [[lindex $segment end] getLocation]
+        set forward [scan_distance $input_location $start]
+        set backward [scan_distance $input_location $end]
+        if {![info exists appended($chain)]} {
+            set forward [expr {$forward + [scan_distance $end $output_location]}]
+            set backward [expr {$backward + [scan_distance $start $output_location]}]
+        }
+        if {$backward < $forward} {
+            set segment [concat {*}[lreverse $chain_units($chain)]]
+        }
     }
 
-    # Blocks by nearest scan_in from the end of the segment
+    # Blocks in the order found above, or else by nearest scan_in from the end of the segment
     set elements [lmap inst $segment {list flop $inst}]
+    foreach pair $block_order {
+        lassign $pair inst j
+        lappend elements [list block $inst $j]
+    }
+    if {[llength $block_order] > 0} {
+        set pending {}
+    }
     set here [[lindex $segment end] getLocation]
-    set pending [expr {[info exists appended($chain)] ? $appended($chain) : {}}]
     while {[llength $pending] > 0} {
         set best 0
         for {set k 0} {$k < [llength $pending]} {incr k} {
@@ -293,6 +431,37 @@ for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
     }
     scan_reconnect $target $source
 
-    puts [format "scan chain %d: %d flops, %d block chains" $chain [llength $segment] [expr {[llength $elements] - [llength $segment]}]]
+    # Longest link from scan_in or a flop to the next element, pin to pin
+    set longest 0
+    set longest_name ""
+    set here $input_location
+    set here_name [$input_port getName]
+    set from_block 0
+    foreach element $elements {
+        lassign $element kind inst j
+        if {$kind eq "flop"} {
+            set there [lrange [[$inst findITerm SCD] getAvgXY] 1 2]
+            set there_name [$inst getName]
+            set next [lrange [[$inst findITerm Q] getAvgXY] 1 2]
+        } else {
+            set there [lrange [[$inst findITerm "scan_in\[$j\]"] getAvgXY] 1 2]
+            set there_name "[$inst getName]/scan_in\[$j\]"
+            set next [lrange [[$inst findITerm "scan_out\[$j\]"] getAvgXY] 1 2]
+        }
+        if {!$from_block && [scan_distance $here $there] > $longest} {
+            set longest [scan_distance $here $there]
+            set longest_name "$here_name to $there_name"
+        }
+        set from_block [expr {$kind ne "flop"}]
+        set here $next
+        set here_name [expr {$kind eq "flop" ? [$inst getName] : "[$inst getName]/scan_out\[$j\]"}]
+    }
+    if {!$from_block && [scan_distance $here $output_location] > $longest} {
+        set longest [scan_distance $here $output_location]
+        set longest_name "$here_name to [$output_port getName]"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "scan chain %d: %d flops, %d block chains, longest link %.0f um (%s)" $chain [llength $segment] \
+        [expr {[llength $elements] - [llength $segment]}] [expr {double($longest) / $dbu}] $longest_name]
 }
 puts "scan stitch: [llength $scan_inputs] chains, $lockups lockup latches"

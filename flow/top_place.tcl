@@ -83,7 +83,12 @@ foreach inst [$block getInsts] {
 puts "place: $moved cells moved from the channel to the spine"
 
 # Chains by location: eight on clk with the partitions' chains appended, one on ring_clk
+# Within a chain the flops follow the placement from scan_in to the first partition's scan_in. In
+# band order the last flop of a chain could lie 2 mm from the lockup latch that it feeds, which
+# opens on the falling edge of a branch about 1.7 ns ahead of the top registers (six buf_8
+# repeaters on the release's worst path, u_solver/u_engine/term_shift[4] to scan_lockup_24).
 set ::scan_clock_chains {clk 8 ring_clk 1}
+set ::scan_order nearest
 source $project_root/flow/scan_stitch.tcl
 
 # A lockup latch passes its data on the falling edge, so the link into a partition's chain has half

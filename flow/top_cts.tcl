@@ -243,6 +243,32 @@ while {$delay ne ""} {
   $delay setLocation $channel_x $hub_y
   set delay [last_delay [$delay findITerm A]]
 }
+
+# Root buffers out of the channel
+# The builder stood the root buffers of the register tree in the channel just north of the spine.
+# Fed from the hub, their nets ran up through the channel's mouth and back, beside the trunk and
+# the line to the north split. Root buffers within 60 um of the spine in the channel move to the
+# hub.
+set spine_bottom -inf
+set spine_top inf
+foreach iterm $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMin] < $hub_y} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  }
+}
+set roots_moved 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[regexp {^clkbuf_(regs_)?0_} [$inst getName]] && abs($x - $channel_x) < 20000
+      && (($y > $spine_top && $y < $spine_top + 60000) || ($y < $spine_bottom && $y > $spine_bottom - 60000))} {
+    $inst setLocation $channel_x $hub_y
+    incr roots_moved
+  }
+}
+puts "cts: $roots_moved root buffers moved from the channel to the hub"
 estimate_parasitics -placement
 set trimmed 0
 while {1} {
@@ -312,15 +338,19 @@ foreach iterm $partition_pins {
 # lines and the trunk from the port pass the channel's mouths at the spine. With every branch
 # starting at the hub, seven ran side by side through the south mouth and global routing
 # overflowed there (104).
+# The hub's branches start a spread away from it, each towards its own side: the lines north and
+# south in the channel's column, the lockup lines east and west along lanes of their own. Started
+# on the hub, they all left it through the same gcells.
+set hub_spread 30000
 set split_nets [dict create \
-  north [clock_buffer clk_split_north [clock_line clk_north $hub_net [list [list $channel_x $hub_y] [list $channel_x $north_y]]] $channel_x $north_y] \
-  south [clock_buffer clk_split_south [clock_line clk_south $hub_net [list [list $channel_x $hub_y] [list $channel_x $south_y]]] $channel_x $south_y]]
+  north [clock_buffer clk_split_north [clock_line clk_north $hub_net [list [list $channel_x [expr {$hub_y + $hub_spread}]] [list $channel_x $north_y]]] $channel_x $north_y] \
+  south [clock_buffer clk_split_south [clock_line clk_south $hub_net [list [list $channel_x [expr {$hub_y - $hub_spread}]] [list $channel_x $south_y]]] $channel_x $south_y]]
 set split_y [dict create north $north_y south $south_y]
 
 # Branch from a split to a group of sinks, up or down the channel and then along the edge, or
 # from the hub along the spine and then up or down an outer margin
 proc clock_branch {name sinks {spine_first 0}} {
-  global block channel_x hub_y hub_net split_nets split_y
+  global block channel_x hub_y hub_net split_nets split_y hub_spread
   set target_x 0
   set target_y 0
   foreach iterm $sinks {
@@ -329,7 +359,10 @@ proc clock_branch {name sinks {spine_first 0}} {
     set target_y [expr {$target_y + $y / [llength $sinks]}]
   }
   if {$spine_first} {
-    set points [list [list $channel_x $hub_y] [list $target_x $hub_y] [list $target_x $target_y]]
+    # Lanes three spreads north or south of the hub, by the side of the sinks
+    set start_x [expr {$channel_x + ($target_x > $channel_x ? $hub_spread : -$hub_spread)}]
+    set lane_y [expr {$hub_y + ($target_y > $hub_y ? 3 : -3) * $hub_spread}]
+    set points [list [list $start_x $lane_y] [list $target_x $lane_y] [list $target_x $target_y]]
     set source $hub_net
   } else {
     set side [expr {$target_y > $hub_y ? "north" : "south"}]
@@ -434,6 +467,9 @@ puts [format "cts: target %.3f ns" $target]
 # Delay buffers (sg13g2_buf_4) go in a few at a time at about 0.11 ns each, beside the branch's
 # head, and the branch is measured again. They are legalised once at the end, since they move only
 # a few um, and a legalisation of the whole top in every round took most of the stage.
+# They fill columns of eight rows on either side of the head, 5 um apart, so that most links are
+# one row long and every column fits the channel. Stacked above and below the head in turn, up to
+# 40 links of growing length overlapped in the head's column.
 set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 set delays 0
 dict for {name branch} $branches {
@@ -448,7 +484,9 @@ dict for {name branch} $branches {
     }
     for {set i 0} {$i < max(1, $count)} {incr i} {
       incr added
-      set net [clock_buffer clk_delay_[incr delays] [$head getNet] $head_x [expr {$head_y + ($added % 2 ? 1 : -1) * (($added + 1) / 2) * 4000}]]
+      set column [expr {($added - 1) / 8}]
+      set row [expr {$column % 2 ? 7 - ($added - 1) % 8 : ($added - 1) % 8}]
+      set net [clock_buffer clk_delay_[incr delays] [$head getNet] [expr {$head_x + ($column % 2 ? -1 : 1) * ($column / 2 + 1) * 5000}] [expr {$head_y + ($row - 4) * 3780}]]
       $head disconnect
       $head connect $net
     }

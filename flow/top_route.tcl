@@ -144,25 +144,25 @@ if {$stage eq "global"} {
   check_placement -verbose
   check_supply_pins
 
-  # Clock nets at the hub
-  # The branches leave the hub side by side through the channel's mouths, where the router gave
-  # up their double-width rule one net at a time, 50 iterations a net, and then stopped on one of
-  # them (GRT-0183). Every clock net that starts within the spine around the hub takes the
-  # default width from the start.
-  lassign [[[$block findInst clk_hub_buffer] findITerm X] getAvgXY] found hub_x hub_y
-  set plain 0
+  # Clock nets that drive tree cells and registers
+  # The grade's rule counts a net with any register on it as a leaf, but the builder leaves nets
+  # that drive leaf buffers and a few registers besides, and scripts/check_clock_rule.py holds
+  # those to the trunk rule. They take it here.
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  set mixed 0
   foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL" || $driver eq "NULL"} {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
-    lassign [$driver getAvgXY] found x y
-    if {abs($x - $hub_x) < 60000 && abs($y - $hub_y) < 250000} {
-      $net setNonDefaultRule NULL
-      incr plain
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+        $net setNonDefaultRule $trunk_rule
+        incr mixed
+        break
+      }
     }
   }
-  puts "route: $plain clock nets at the hub at default width"
+  puts "route: trunk rule on $mixed clock nets that drive both tree cells and registers"
 
   # Layers and capacity
   # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. The spine needs

@@ -31,6 +31,66 @@ proc make_net_again {net} {
   }
 }
 
+# Pin-access guides of the trunks clipped to their pins
+# The incremental global route gives a changed trunk Metal1 to Metal3 guides over whole gcells
+# again, as the main route did before flow/clock_guides.py clips them. Clipped the same way here,
+# the detailed router keeps the trunk on Metal4 and Metal5 away from the pins.
+proc clip_trunk_guides {} {
+  set block [ord::get_db_block]
+  set grow [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+  set nets 0
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] == 0} {
+      continue
+    }
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend pins [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+    $net clearGuides
+    array unset made
+    incr nets
+    foreach item $guides {
+      lassign $item layer via_layer box congested to_term
+      if {[$layer getName] ni {Metal1 Metal2 Metal3}} {
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $to_term
+        continue
+      }
+      set kept 0
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        set x0 [expr {max($x0, [$box xMin])}]
+        set y0 [expr {max($y0, [$box yMin])}]
+        set x1 [expr {min($x1, [$box xMax])}]
+        set y1 [expr {min($y1, [$box yMax])}]
+        set key "[$layer getName] $x0 $y0 $x1 $y1"
+        if {$x0 >= $x1 || $y0 >= $y1} {
+          continue
+        }
+        set kept 1
+        if {![info exists made($key)]} {
+          set made($key) 1
+          set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+          $guide setIsConnectedToTerm $to_term
+        }
+      }
+      incr dropped [expr {!$kept}]
+    }
+  }
+  puts "route: access guides of $nets clock trunk nets clipped to their pins, $dropped dropped"
+}
+
 # Clock trunks routed anew
 # A detailed route that reads a trunk's wires from the database can drop a long Metal5
 # segment and still report no violation (38 clock nets on runs K, L and M, and 21 again
@@ -45,6 +105,7 @@ proc route_trunks_anew {} {
     }
   }
   puts "route: $count clock trunk nets routed anew"
+  clip_trunk_guides
 }
 
 # Detailed routing, antenna rounds and fill, with the stage's reports named after it

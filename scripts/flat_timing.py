@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--out", type=Path, default=ROOT / "build/flat_timing")
+    parser.add_argument("--cell-liberty", choices=("platform", "kit"), default="platform",
+                        help="the flow platform's copy that sign-off reads, or the kit's own")
     parser.add_argument("--jobs", type=int, default=2, help="sta sessions at a time, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     args = parser.parse_args()
@@ -32,7 +34,7 @@ def main():
         log = args.out / f"{mode}_{corner}.log"
         environment = dict(os.environ, MODE=mode, CORNER=corner, TOP_NETLIST=args.top_netlist,
                            CORR_NETLIST=args.corr_netlist, TOP_SPEF=args.top_spef.format(corner=corner),
-                           CORR_SPEF=args.corr_spef.format(corner=corner))
+                           CORR_SPEF=args.corr_spef.format(corner=corner), CELL_LIBERTY=args.cell_liberty)
         command = ["timeout", str(args.timeout), "sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/flat_timing.tcl"]
         with log.open("w") as output:
             code = subprocess.run(command, cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT).returncode

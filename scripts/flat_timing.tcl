@@ -5,8 +5,19 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # The cell Liberty that both levels' sign-off reads (the flow platform's copy of the kit's
 # views), so that flat figures compare with the levels' own. The kit's newer revision reads
 # about 0.3 ns slower on the partition's LUT paths.
+set kit_slow_cell_lib $slow_cell_lib
+set kit_fast_cell_lib $fast_cell_lib
 source [file join [file dirname [info script]] .. flow signoff_libs.tcl]
 cd $project_root
+
+# The kit's own cell Liberty on request, for the integration notes' comparison
+if {[info exists ::env(CELL_LIBERTY)] && $::env(CELL_LIBERTY) eq "kit"} {
+  set slow_cell_lib $kit_slow_cell_lib
+  set fast_cell_lib $kit_fast_cell_lib
+} elseif {[info exists ::env(CELL_LIBERTY)] && $::env(CELL_LIBERTY) ne "platform"} {
+  puts "FAIL no cell Liberty $::env(CELL_LIBERTY)"
+  exit 1
+}
 
 set mode $::env(MODE)
 set corner $::env(CORNER)

@@ -301,8 +301,12 @@ Clock tree
 
 The top's tree starts at the spine centre and runs up and down the middle
 channel to the four ``clk`` pins, which face each other across it. Inside a
-partition the tree starts at the east edge. Over the LUT band the trunk uses
-Metal5 only, to leave Metal4 to the 192 bank data nets.
+partition the tree starts at the east edge. Metal4 runs north to south and is
+blocked over the banks, so a trunk reaches the registers inside the LUT band
+through the gap between the bank columns on Metal4 and runs along the band on
+Metal5 where it can. The 192 bank data nets need well under a fifth of the band's
+Metal4 tracks. Every routed run reports the trunks' Metal4 length inside the band
+beside the band's Metal4 usage from global routing (``scripts/check_clock_rule.py``).
 
 The partition's tree is built by the tree builder and then balanced by
 ``flow/clock_balance.tcl``. From the root down, every subtree whose latest

@@ -235,6 +235,44 @@ if {$corner eq "slow"} {
   }
 }
 
+# Paths that set the clock
+# The statement of work names the solver's 40-bit accumulate and its conditioning shift, the LUT
+# interpolator, the matrix multipliers and the paths between the levels.
+proc registers_matching {pattern} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[regexp $pattern [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+set top_registers [registers_matching {^(?!u_corr[0-3]/)}]
+set partition_registers [registers_matching {^u_corr[0-3]/}]
+foreach {name from to} [list \
+    "solver accumulate" {} [registers_matching {^u_solver/u_engine/u_mac/.*accumulator}] \
+    "solver conditioning shift" {} [registers_matching {^u_solver/u_engine/.*term_shift}] \
+    "LUT interpolator" {} [registers_matching {^u_corr[0-3]/u_lut3d/}] \
+    "matrix multipliers" {} [registers_matching {^u_corr[0-3]/u_matrix/}] \
+    "top to partitions" $top_registers $partition_registers \
+    "partitions to top" $partition_registers $top_registers] {
+  if {[llength $to] == 0} {
+    fail "no registers for the paths of the $name"
+    continue
+  }
+  set arguments [list -path_delay max -to $to]
+  if {[llength $from] > 0} {
+    lappend arguments -from $from
+  }
+  set path [lindex [find_timing_paths {*}$arguments] 0]
+  if {$path eq ""} {
+    fail "no timed path for the $name"
+    continue
+  }
+  puts [format "NAMED %s %s %s: slack %.3f ns, %s to %s" $mode $corner $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # Worst paths in full
 report_checks -path_delay max -path_group $internal_groups -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -path_group $internal_groups -format full_clock_expanded -fields {slew cap fanout} -digits 3

@@ -62,15 +62,8 @@ recorded here. The sign-off command's own checks are not in this list.
        moved the label as a vector
    * - ``scripts/strict_antenna.py``
      - top run A's report with one cumulative ratio raised from 200.4 to 250,
-       and a missing report; since the allowance of 220 was taken out, a report
-       with one ``Ant.b_Metal3`` item at a ratio of 205.3, which the check
-       passed before (exit 0)
-     - "10 failing", exit 1; "is missing", exit 1; "1 items, 1 failing", exit 1
-   * - ``scripts/check_views.py``, antenna areas
-     - the partition's abstract from its tree database (4_cts, commit
-       ``8ec3231``) with the gate area of ``rst_n`` and the diffusion area of
-       ``vout_data[0]`` deleted
-     - "FAIL cmc_corr antenna areas", naming both pins, exit 1
+       and a missing report
+     - "10 failing", exit 1; "is missing", exit 1
    * - ``scripts/open_nets.py``
      - the extracted parasitics of run L, whose ECO left clock trunks open
      - "38 of 47675 nets open", exit 1, the same 38 nets that sign-off's

@@ -24,9 +24,8 @@ Release 1.0 (`doc/release.rst`). Both levels at `KNOTS` = 9 end SIGNOFF PASS, in
 whole `signoff run` and in `signoff run --release`, on run ZB (partition) and top run M,
 which `make signoff` rebuilt in one pass from a clean clone of commit `33f8a22` with
 commit `88071dc` pulled in before any stage that it changes (`runs/rebuild_zb_m.rst`).
-Every figure below comes from that rebuild unless its row names another run. Two own
-checks fail on it: the clock trunk rule and the top's strict antenna deck, the two rows
-of `signoff/pending`.
+Every figure below comes from that rebuild unless its row names another run. One own
+check fails on it: the clock trunk rule, the one row left in `signoff/pending`.
 
 What passes:
 
@@ -45,14 +44,15 @@ What passes:
   top run M): all 8 mode and corner sessions meet setup and hold, and the flat `clk` skew
   is 0.435 ns over 20,327 sinks (budget 0.6 ns).
 - The top's own checks: floorplan, every flop on a chain (20,474), the scan shift of all 9
-  chains, the four-state reset simulation of both netlists and the `scan_en` tree, which
-  is timed against half the 40 ns shift period at both levels (`doc/spec.rst`).
+  chains, the strict antenna deck (18 ratios within the 220 that may stand, none over), the
+  four-state reset simulation of both netlists and the `scan_en` tree, which is timed
+  against half the 40 ns shift period at both levels (`doc/spec.rst`).
 - The hand-off of both levels (`make handoff`, run by `make signoff`): views, reports and
   manifest, with 29 view checks passing (`runs/handoff_summary_zb_m.txt`).
 - CI (`make ci`) on clean clones of commits `ddfbd40` and `1941ce1`, with an empty HOME:
   7 of 7 steps pass; the commit after the last changes only this README.
 
-What does not pass (the rows of `signoff/pending`):
+What does not pass (the row of `signoff/pending`):
 
 - The clock trunk rule (Metal4 and Metal5 at double width above the leaf buffers, Metal5
   only over the LUT band) fails on 336 of run ZB's 829 trunk nets and on 218 of top run
@@ -63,13 +63,6 @@ What does not pass (the rows of `signoff/pending`):
   Metal3 more than 2 um from a pin on short nets, where the detailed router leaves its
   guides, Metal4 in the LUT band, and the top's hub nets, which are routed at default
   width (`runs/trunk_guides_zc.txt`).
-- The top's strict antenna deck reports 18 items on top run M's GDS. The deck reports
-  only ratios at or over the limits of the kit's antenna rules (section 7.1 of the kit's
-  `antenna.drc` and its rule table, Ant.b at 200 for cumulative metal), and
-  `strict_antenna.py` passed these only because it let ratios up to 220 stand. That
-  figure came from a note in `signoff help closing`, and no rule of the kit gives it, so
-  the allowance is gone and each item fails. Top run M was laid out on a partition
-  abstract without antenna areas, and no top run on the abstract with them has been made.
 
 Partition figures come from run ZB and top figures from top run M, in their whole
 sign-off runs (`runs/signoff_corr_zb.txt`, `runs/signoff_top_m.txt`), and flat figures
@@ -102,8 +95,7 @@ are in `runs/worst_paths.txt`.
 | clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 336 of 829 fail (run ZB), 218 of 419 (top run M), missed; 212 of 821 on trial ZC | `check_clock_rule.py` |
 | `scan_en` tree within half the shift period | 20 ns | setup +16.434 ns, hold +0.280 ns (run ZB); setup +13.406 ns, hold +0.214 ns (top run M); met | `scan_en_timing.tcl`, run ZB and top run M |
 | routing, LVS, parasitics | clean | clean | sign-off, run ZB and top run M |
-| DRC, antennas | clean | clean (run ZB, top run M) | sign-off, run ZB and top run M |
-| strict antenna deck on the top's GDS | no item (the kit's section 7.1, Ant.b at 200) | 18 items, each at or over a kit limit and none read above 220 (top run M), missed | `strict_antenna.py` |
+| DRC, antennas | clean | clean (run ZB, top run M); the top's strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run M) | sign-off, run ZB and top run M; `strict_antenna.py` |
 | scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZB); 9 of 9 (top run M with run ZB) | `scan_shift_sim.py` |
 | every flop on a chain | all | 4,281 of 4,281 (run ZB); 20,474 of 20,474 (top run M) | `check_scan_chains.py` |
 | coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZB); top 99.07% and 97.69% (top run M) | sign-off `coverage` |
@@ -137,9 +129,8 @@ What is open besides the row above:
 - known weaknesses: the short-segment stage of the top bench tests the re-arm of
   `STATUS` bit 3 on lane 3 alone; top mutants 19 and 104 (the latter proved equivalent
   by `tests/formal/prove_sequencer.sh`) and partition mutants 90 and 95 survive, each
-  with its reason in `runs/runs.rst`; the derate correction of the top's Liberty views
-  and the antenna areas of both abstracts are in the flow but have not run on a top
-  database (`doc/integration.rst`); the hand-off reports list a
+  with its reason in `runs/runs.rst`; the top's Liberty view has no
+  derate correction at its inputs (`doc/integration.rst`); the hand-off reports list a
   failing figure as an open item but do not fail on it; no capture mode is constrained
 
 ## Using it

@@ -2,10 +2,12 @@
 """Antenna check of a GDS with a stricter copy of the kit's antenna deck.
 
 The kit's deck lets a gate pass when any diode sits on its net, even one that only
-a higher metal joins, so nets into a hardened partition whose abstract has no
-antenna areas can pass unseen. The copy made here counts no diode at all. Items
-with a ratio up to --allowed (220 against the rule's 200) may stand; any other
-item fails the check.
+a higher metal joins, so nets into a hardened partition can pass unseen. The copy
+made here counts no diode at all, so it reads ratios that the rule itself, with
+its diodes, passes. Items with a ratio up to --allowed (220 against the rule's 200)
+may stand, the margin that the sign-off command's closing notes for ihp-sg13g2 give
+for this stricter copy. The kit's own deck, which sign-off's DRC runs, must still
+be clean. Any other item fails the check.
 
     strict_antenna.py GDS TOPCELL --out DIR        run the deck, then judge
     strict_antenna.py --report DIR/antenna.lyrdb    judge an existing report

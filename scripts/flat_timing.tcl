@@ -260,7 +260,8 @@ foreach {name from to} [list \
     fail "no registers for the paths of the $name"
     continue
   }
-  set arguments [list -path_delay max -to $to]
+  # Data pins only, so that the reset tree's recovery checks do not stand for the group
+  set arguments [list -path_delay max -to [get_pins -of_objects $to -filter "name == D"]]
   if {[llength $from] > 0} {
     lappend arguments -from $from
   }

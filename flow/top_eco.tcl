@@ -423,7 +423,7 @@ check_guides [lmap name $changed_names {$block findNet $name}]
 # The clock trunks lose their wires first, as on the partition: read back from the database, a
 # trunk with a non-default rule lost long segments in the route without a marker (89 open clock
 # nets after top run C).
-route_trunks_anew
+route_top_trunks_anew
 # A pass over the whole die costs several minutes, so the router stops early. Nets that it
 # leaves in markers lose their wires and are routed again from their guides.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer

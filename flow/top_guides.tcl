@@ -106,3 +106,35 @@ proc reroute_detours {names} {
   lassign [detoured_nets $detoured] still excess
   puts [format "guides: %d nets detoured after their own pass, %.0f um of excess span" [llength $still] $excess]
 }
+
+# Clock trunks routed anew on the global router's guides
+# route_trunks_anew clips the trunks' Metal1 to Metal3 guides to their pins, as the partition's
+# main route does. The top's main route keeps whole guides, and clipped in its first ECO round
+# the guides of the nets into the partitions' clk pins and of the mixed register nets no longer
+# reached their pins (DRT-0218, release 1.1 rebuild). The top's trunks keep their guides.
+proc route_top_trunks_anew {} {
+  set kept [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    dict set kept [$net getName] [list $net $guides]
+  }
+  route_trunks_anew
+  dict for {name item} $kept {
+    lassign $item net guides
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
+      set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $made setIsConnectedToTerm $to_term
+    }
+  }
+  puts "route: [dict size $kept] top trunk nets keep the global router's guides"
+}

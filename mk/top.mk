@@ -81,7 +81,7 @@ $(TOP)/5_eco.odb: $(TOP)/5_eco.digest
 TOP_OPENS_PASSES := 4
 
 $(TOP)/5_opens.digest: $(TOP)/5_eco.odb FORCE
-	$(call digest,$< flow/top_extract.tcl flow/reroute_opens.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+	$(call digest,$< flow/top_extract.tcl flow/top_reroute_opens.tcl flow/top_guides.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
 
 $(TOP)/5_opens.odb: $(TOP)/5_opens.digest
 	cp $(TOP)/5_eco.odb $(TOP)/5_opens_work.odb
@@ -93,7 +93,7 @@ $(TOP)/5_opens.odb: $(TOP)/5_opens.digest
 	    exit 0; \
 	  fi; \
 	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens_work OPENS_OUTPUT=5_opens_work OPENS_LIST=opens/open_nets.txt \
-	    $(OPENROAD) flow/reroute_opens.tcl > $(TOP)/logs/5_opens_reroute_$$pass.log 2>&1; \
+	    $(OPENROAD) flow/top_reroute_opens.tcl > $(TOP)/logs/5_opens_reroute_$$pass.log 2>&1; \
 	done; \
 	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens/open_nets.txt"; \
 	exit 1
@@ -107,7 +107,7 @@ $(TOP)/5_eco2.odb: $(TOP)/5_eco2.digest
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func ECO_ROUND=2 $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/5_eco2.log
 
 $(TOP)/5_opens2.digest: $(TOP)/5_eco2.odb FORCE
-	$(call digest,$< flow/top_extract.tcl flow/reroute_opens.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+	$(call digest,$< flow/top_extract.tcl flow/top_reroute_opens.tcl flow/top_guides.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
 
 $(TOP)/5_opens2.odb: $(TOP)/5_opens2.digest
 	cp $(TOP)/5_eco2.odb $(TOP)/5_opens2_work.odb
@@ -119,7 +119,7 @@ $(TOP)/5_opens2.odb: $(TOP)/5_opens2.digest
 	    exit 0; \
 	  fi; \
 	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens2_work OPENS_OUTPUT=5_opens2_work OPENS_LIST=opens2/open_nets.txt \
-	    $(OPENROAD) flow/reroute_opens.tcl > $(TOP)/logs/5_opens2_reroute_$$pass.log 2>&1; \
+	    $(OPENROAD) flow/top_reroute_opens.tcl > $(TOP)/logs/5_opens2_reroute_$$pass.log 2>&1; \
 	done; \
 	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens2/open_nets.txt"; \
 	exit 1
@@ -133,7 +133,7 @@ $(TOP)/5_eco3.odb: $(TOP)/5_eco3.digest
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func ECO_ROUND=3 $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/5_eco3.log
 
 $(TOP)/5_opens3.digest: $(TOP)/5_eco3.odb FORCE
-	$(call digest,$< flow/top_extract.tcl flow/reroute_opens.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+	$(call digest,$< flow/top_extract.tcl flow/top_reroute_opens.tcl flow/top_guides.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
 
 $(TOP)/5_opens3.odb: $(TOP)/5_opens3.digest
 	cp $(TOP)/5_eco3.odb $(TOP)/5_opens3_work.odb
@@ -145,7 +145,7 @@ $(TOP)/5_opens3.odb: $(TOP)/5_opens3.digest
 	    exit 0; \
 	  fi; \
 	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens3_work OPENS_OUTPUT=5_opens3_work OPENS_LIST=opens3/open_nets.txt \
-	    $(OPENROAD) flow/reroute_opens.tcl > $(TOP)/logs/5_opens3_reroute_$$pass.log 2>&1; \
+	    $(OPENROAD) flow/top_reroute_opens.tcl > $(TOP)/logs/5_opens3_reroute_$$pass.log 2>&1; \
 	done; \
 	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens3/open_nets.txt"; \
 	exit 1
@@ -159,7 +159,7 @@ $(TOP)/5_skew.odb: $(TOP)/5_skew.digest
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func ECO_ROUND=4 $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/5_skew.log
 
 $(TOP)/5_opens4.digest: $(TOP)/5_skew.odb FORCE
-	$(call digest,$< flow/top_extract.tcl flow/reroute_opens.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+	$(call digest,$< flow/top_extract.tcl flow/top_reroute_opens.tcl flow/top_guides.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
 
 $(TOP)/5_opens4.odb: $(TOP)/5_opens4.digest
 	cp $(TOP)/5_skew.odb $(TOP)/5_opens4_work.odb
@@ -171,7 +171,7 @@ $(TOP)/5_opens4.odb: $(TOP)/5_opens4.digest
 	    exit 0; \
 	  fi; \
 	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens4_work OPENS_OUTPUT=5_opens4_work OPENS_LIST=opens4/open_nets.txt \
-	    $(OPENROAD) flow/reroute_opens.tcl > $(TOP)/logs/5_opens4_reroute_$$pass.log 2>&1; \
+	    $(OPENROAD) flow/top_reroute_opens.tcl > $(TOP)/logs/5_opens4_reroute_$$pass.log 2>&1; \
 	done; \
 	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens4/open_nets.txt"; \
 	exit 1
@@ -185,7 +185,7 @@ $(TOP)/5_flat.odb: $(TOP)/5_flat.digest
 	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func ECO_ROUND=5 $(OPENROAD) flow/top_eco.tcl 2>&1 | tee $(TOP)/logs/5_flat.log
 
 $(TOP)/5_opens5.digest: $(TOP)/5_flat.odb FORCE
-	$(call digest,$< flow/top_extract.tcl flow/reroute_opens.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+	$(call digest,$< flow/top_extract.tcl flow/top_reroute_opens.tcl flow/top_guides.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
 
 $(TOP)/5_opens5.odb: $(TOP)/5_opens5.digest
 	cp $(TOP)/5_flat.odb $(TOP)/5_opens5_work.odb
@@ -197,7 +197,7 @@ $(TOP)/5_opens5.odb: $(TOP)/5_opens5.digest
 	    exit 0; \
 	  fi; \
 	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens5_work OPENS_OUTPUT=5_opens5_work OPENS_LIST=opens5/open_nets.txt \
-	    $(OPENROAD) flow/reroute_opens.tcl > $(TOP)/logs/5_opens5_reroute_$$pass.log 2>&1; \
+	    $(OPENROAD) flow/top_reroute_opens.tcl > $(TOP)/logs/5_opens5_reroute_$$pass.log 2>&1; \
 	done; \
 	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens5/open_nets.txt"; \
 	exit 1

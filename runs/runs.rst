@@ -286,6 +286,51 @@ macros.
      -
      -
      - :doc:`rebuild_zb_m`, ``trunk_guides_zc.txt``
+   * - ZD
+     - ``make`` of commit ``8ec3231`` in a clean clone, through detailed routing and three of
+       the five ECO rounds, then stopped; its top through detailed routing
+     - -0.02 (flow, third round)
+     -
+     - +0.04 (flow, third round)
+     - 0
+     - 0 (router); route identical to run ZB's; trunk rule (revised check) 89 of 467 fail at
+       the route
+     -
+     -
+     - ``clock_rule_base.txt``, :doc:`tree_trial_ze`
+   * - ZE
+     - trial on run ZD's placement: clock gates without root buffers, balance buffers that
+       leave their drivers halfway back; through detailed routing
+     - -0.31 after the tree (estimate)
+     -
+     - +0.04 after the tree (estimate)
+     - 0
+     - 0 (router); trunk rule 101 of 624 fail; not kept
+     -
+     -
+     - :doc:`tree_trial_ze`
+   * - ZF
+     - release 1.1 rebuild: ``make signoff`` from a clean clone of ``eeaaaea``, trunk guides
+       clipped before every ECO reroute
+     - +0.022 (sign-off)
+     - 0
+     - +0.133 slow, +0.039 fast (sign-off)
+     - 0
+     - 0 (router), no open net; SIGNOFF PASS, 28 checks; clock skew 0.173 ns; trunk rule
+       158 of 821 fail
+     - 40,487 placed
+     - 675,668 cells, 1,008,556 with macros
+     - :doc:`eco_rounds_zf`, ``signoff_corr_zf.txt``, ``trunk_census_zf.txt``
+   * - ZG
+     - trial on run ZD's route: the trunks alone routed again, guides clipped to 1.5 and 0.5 um
+     -
+     -
+     -
+     -
+     - 0 (router); trunk rule 98 and 108 of 467 fail; not kept
+     -
+     -
+     - :doc:`trunk_reroute_zg`
 
 Top runs
 --------

@@ -1,18 +1,18 @@
 name,figure,value
 cmc_corr,bench_cycles,7808
-cmc_corr,cell_area_um2,676000
+cmc_corr,cell_area_um2,675668
 cmc_corr,core_area_um2,1.72938e+06
 cmc_corr,die_area_um2,1.81206e+06
 cmc_corr,excepted_endpoints,48
 cmc_corr,exceptions,7
-cmc_corr,hold_slack_ns,0.03421
+cmc_corr,hold_slack_ns,0.038912
 cmc_corr,max_delays_ns,3.6
 cmc_corr,period_ns,7.272
-cmc_corr,power_mw,53.7346
-cmc_corr,setup_slack_ns,0.024861
+cmc_corr,power_mw,53.4825
+cmc_corr,setup_slack_ns,0.022089
 cmc_corr,synth_cells,32545
 cmc_corr,timed_endpoints,40620
-cmc_corr,wire_length_um,1.89109e+06
+cmc_corr,wire_length_um,1.89151e+06
 cmc_top,bench_latency_cycles,15
 cmc_top,bench_solve_cycles,19993
 cmc_top,cell_area_um2,682681

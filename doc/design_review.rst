@@ -198,7 +198,9 @@ Release 1.0 misses the clock trunk rule on 336 of run ZB's 829 trunk nets and on
 218 of top run M's 419, and trial ZC, which clips the trunk guides before every
 ECO reroute, still leaves 212 of 821 (``runs/trunk_guides_zc.txt``). The causes
 that remain are listed here in the same form. A net can fail in more than one
-way, so the counts add up to more than 212. None of the fixes is in the flow yet.
+way, so the counts add up to more than 212. The release 1.1 rebuild (run ZF and
+top run N) carries the fixes of T1 and T3 and the guide clipping of trial ZC.
+T2's fix was tried on its own (trial ZE) and did not lower the count.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +221,9 @@ way, so the counts add up to more than 212. None of the fixes is in the flow yet
      - The rule allows Metal4 in the band. Trunks run along the band on Metal5
        where they can, and every routed run reports the trunks' Metal4 length
        inside the band beside the band's Metal4 usage from global routing.
-     - release 1.1 rebuild
-     - open
+     - run ZF: 3,844 um of trunk Metal4 in the band, beside 55,411 um for
+       every net there (``runs/trunk_census_zf.txt``)
+     - closed
    * - T2
      - The router cannot take short trunk nets up to Metal4 and Metal5, and it
        leaves them on Metal1 to Metal3 more than 2 um from a pin. 158 of trial
@@ -229,7 +232,13 @@ way, so the counts add up to more than 212. None of the fixes is in the flow yet
      - The tree's structure removes them. Clock gates drive small flop
        clusters directly, and a branch's delay is balanced by the size of one
        buffer instead of a chain of adjacent buffers.
-     - release 1.1 rebuild
+     - trial ZE (``runs/tree_trial_ze.rst``): no gate could drive its 9 to 16
+       registers under the fanout limit of 8, and sizing the balance drivers
+       did not converge. With the gates' root buffers removed and balance
+       buffers set apart from their drivers, 101 of 624 trunk nets failed at
+       the route against 89 of 467. The failing nets span several gcells and
+       fail by a short Metal3 jog at a pin, so the row stays open with the
+       trunk rule in ``signoff/pending``
      - open
    * - T3
      - The top's hub nets are routed at default width (``flow/top_route.tcl``,
@@ -239,5 +248,9 @@ way, so the counts add up to more than 212. None of the fixes is in the flow yet
      - high
      - The hub's branches leave the hub on separate tracks, the channel mouths
        get the capacity for them, and the hub nets keep the double-width rule.
-     - release 1.1 rebuild
+     - trial HS (``runs/top_hub_scan.rst``) and top run N: global routing
+       ends with no overflow, and no trunk net is narrow after the route.
+       After the ECO rounds 11 leaf nets whose registers the fifth round
+       moved onto isolation buffers drive only buffers and are narrow
+       (``runs/rebuild_zf_n.rst``)
      - open

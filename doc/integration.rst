@@ -267,11 +267,27 @@ the hand-off views read the same copy. The SRAMs use the kit's Liberty
 The kit characterises its SRAMs' fast corner at -55 C, against -40 C for the
 cells. The kit's own cell Liberty (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/``)
 is a newer revision and reads the paths slower, so the chip should time
-``cmc_top`` with the platform's copy or allow for the difference. On run I's
-layout it gave -1.30 ns of setup at the slow corner where sign-off gave -1.12 ns
-(``runs/route_eco_k.rst``). On top run H with run X2, flat timing with the kit's
-file made the partitions' own paths about 0.3 ns slower and found -0.235 ns on
-603 endpoints (``README.md``, ``runs/own_checks_h.txt``).
+``cmc_top`` with the platform's copy or allow for the difference. Flat timing
+over release 1.1 (run ZF with top run N, ``flat_timing.py`` and
+``flat_timing.py --cell-liberty kit``) gives these figures in ``func`` at the
+slow corner:
+
+.. csv-table::
+   :header: "Paths", "Platform's copy (ns)", "Kit's Liberty (ns)"
+
+   "worst setup, whole design", "-0.738 on 43 endpoints", "-0.892 on 377 endpoints"
+   "worst setup, fresh", "-0.421 on 12 endpoints", "-0.570 on 24 endpoints"
+   "solver accumulate", "+0.718", "+0.542"
+   "solver conditioning shift", "+1.824", "+1.706"
+   "LUT interpolator", "+0.022", "-0.231"
+   "matrix multipliers", "+0.159", "-0.114"
+   "top to partitions", "+0.233", "+0.143"
+   "partitions to top", "+0.388", "+0.262"
+   "hold, fast corner", "+0.037", "+0.001"
+
+The kit's file reads the partitions' LUT and matrix paths about 0.25 ns slower
+and the paths between the levels about 0.1 ns slower. Hold still holds with
+1 ps to spare.
 
 Known limits
 ------------
@@ -282,11 +298,12 @@ The current list is kept in the status section of ``README.md`` and in
 * ``scan_en`` is timed against half the 40 ns shift period. Its tree in the top
   takes about 3 ns from the port to the partitions' pins, so ``scan_en`` must
   not change within one functional period of a capture edge.
-* Flat timing over both levels passes, with 0.000 ns of setup at a lockup latch
-  that borrows in ``func`` at the slow corner.
-* The clock trunk rule of the 15-year service grade is missed on 336 of the
-  partition's 829 trunk nets (run ZB) and on 218 of the top's 419 (top run M),
-  so release 1.0 is not signed off (:doc:`release`). Skew and clock pin slew
+* Flat timing over release 1.1 misses setup in ``func`` at the slow corner by
+  0.738 ns on 43 of the top's solver endpoints, the paths on which top run N
+  fails sign-off. Release 1.0's flat timing passed.
+* The clock trunk rule of the 15-year service grade is missed on 158 of the
+  partition's 821 trunk nets (run ZF) and on 247 of the top's 464 (top run N),
+  so release 1.1 is not signed off (:doc:`release`). Skew and clock pin slew
   meet their limits at both levels.
 * ``flow/top_views.tcl`` writes the top's Liberty without the input correction
   of ``flow/views.tcl``, so the setup and hold values of the top's own inputs

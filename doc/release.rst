@@ -1,5 +1,52 @@
-Release 1.0
+Release 1.1
 ===========
+
+Release 1.1 is the rebuild of both levels from commit ``eeaaaea`` by ``make
+signoff`` in a clean clone, with commit ``87a8196`` taken in after the top's
+first ECO round stopped (``runs/rebuild_zf_n.rst``). Its partition is run ZF and
+its top is top run N. It carries the review's fixes: the trunk rule as the plan
+now states it and its check, the trunks' guides clipped before every ECO reroute
+in the partition, the top's hub nets at double width, the top's scan chains in
+placement order, antenna areas in both abstracts, the derate correction in the
+top's Liberty views, and the ring station's FIFO read mux.
+
+Release 1.1 is not signed off, and its top is not signed off by ``signoff``
+either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run``
+     - ``signoff run --release``
+   * - ``cmc_corr``, run ZF
+     - SIGNOFF PASS, 28 checks (``runs/signoff_corr_zf.txt``)
+     - SIGNOFF PASS, 29 checks (``runs/signoff_corr_zf_release.txt``)
+   * - ``cmc_top``, top run N
+     - fails ``slack`` (setup -0.738 ns on 43 solver endpoints) and
+       ``electrical`` (two ``ring_clk`` buffers at a fanout of 16)
+       (``runs/signoff_top_n.txt``)
+     - not run, since the plain run fails
+
+The partition's own checks pass except the trunk rule (158 of 821 trunk nets
+fail). The top's fail the trunk rule (247 of 464) and flat timing, which misses
+setup on the same solver paths (``runs/own_checks_zf_n.txt``). Each miss stands
+in ``signoff/pending`` with its figure and cause.
+
+The clock trunk rule belongs to the 15-year service grade. Clock nets above the
+leaf buffers switch every cycle for the whole service life, so they must run on
+Metal4 and Metal5 at double width, and only the pin access within 2 um of a pin
+shape may use a lower layer or the default width. Five different attempts have
+each moved the count, and the failing nets that remain reach their Metal4 track
+from a pin with a short jog on Metal2 or Metal3 that runs past the 2 um reach
+(``runs/trunk_census_zf.txt``).
+
+Release 1.0, below, stays the last release whose two levels both pass
+``signoff``. Its top, top run M, was built on run ZB's partition, so it is not a
+top for run ZF.
+
+Release 1.0
+-----------
 
 Release 1.0 of Fleurus-CMC is the correction partition ``cmc_corr`` and the top
 ``cmc_top`` at ``KNOTS`` = 9, built from commit ``88071dc``. Its layouts are run ZB
@@ -9,8 +56,8 @@ started at commit ``33f8a22`` and took in ``88071dc`` before any stage that
 reads the files it changes. The commits after ``88071dc`` add records, documents
 and ``scripts/worst_paths.py``, which no stage of the build reads.
 
-Sign-off
---------
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +80,8 @@ it, is in the table of targets in ``README.md``.
 The own checks ran on the same databases (``runs/own_checks_zb_m.txt``). All pass
 except the clock trunk rule, so the release is not signed off (see below).
 
-What stays open
----------------
+What stayed open in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock trunk rule belongs to the 15-year service grade. Clock nets above the
 leaf buffers switch every cycle for the whole service life, so they must run on
@@ -62,13 +109,16 @@ The other known limits for integration are listed in :doc:`integration`.
 Rebuilding
 ----------
 
-The release is rebuilt from the committed files with the tools that the README
-names and the IHP SG13G2 kit in ``$PDK_ROOT``::
+Either release is rebuilt from the committed files with the tools that the README
+names and the IHP SG13G2 kit in ``$PDK_ROOT``, release 1.1 from commit
+``87a8196`` and release 1.0 from ``88071dc``::
 
-    git checkout 88071dc
+    git checkout 87a8196
     make -j 2 NUM_THREADS=7 TOP_SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record signoff
 
-On this 15-core machine it took 4.0 hours (``runs/rebuild_zb_m_times.txt``).
+On this 15-core machine release 1.0 took 4.0 hours (``runs/rebuild_zb_m_times.txt``),
+and release 1.1 reached the top's GDS after 2.7 hours, with a stop of 23 minutes in
+that span (``runs/rebuild_zf_n_times.txt``).
 It writes both levels' layouts, the sign-off reports into ``build/signoff/``, the
 own checks' logs into ``build/own_checks/`` and the hand-off views and reports
 into ``build/handoff/`` (:doc:`integration`). ``make signoff`` ends with a

@@ -456,6 +456,24 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0
      - 0; SIGNOFF PASS, plain and ``--release``; clock slew 89.61 ps at typical
      - :doc:`rebuild_zb_m`, ``signoff_top_m.txt``, ``signoff_top_m_release.txt``
+   * - HS
+     - trial on run ZD's views: hub branches on separate tracks with the hub nets at double
+       width, scan chains ordered by placement; through detailed routing
+     - -0.291 at detailed route, extracted, before ECO
+     -
+     - +0.206 (same)
+     - 0
+     - 0; no trunk net narrow; trunk rule 167 of 419 fail
+     - :doc:`top_hub_scan`
+   * - N
+     - release 1.1 rebuild on run ZF: run HS's changes, antenna areas in the partition's
+       abstract, trunks rerouted on whole guides in the ECO rounds
+     - -0.738 on 43 solver endpoints (flow's final report, and flat)
+     - -9.4
+     - +0.049 fast (flow)
+     - 0
+     - 0 (router); trunk rule 247 of 464 fail, 11 of them narrow; flat skew 0.568 ns
+     - :doc:`rebuild_zf_n`
 
 Surviving mutants
 -----------------

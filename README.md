@@ -12,7 +12,7 @@ through. The core clock is 137.5 MHz.
 
 ![cmc_top as laid out](runs/cmc_top_final.png)
 
-`cmc_top` from its GDS (top run M, on the partition of run ZB), TopMetal1 and TopMetal2
+`cmc_top` from its GDS (top run N, on the partition of run ZF), TopMetal1 and TopMetal2
 left out: the four partitions in two rows with their 20 SRAMs, `u_corr1` and `u_corr3`
 mirrored, the spine between the rows with the solver, the register ring station and the
 bus stages, and margins at the die edges. The partition alone is in
@@ -20,118 +20,131 @@ bus stages, and margins at the die edges. The partition alone is in
 
 ## Status
 
-Release 1.0 (`doc/release.rst`). Both levels at `KNOTS` = 9 end SIGNOFF PASS, in the
-whole `signoff run` and in `signoff run --release`, on run ZB (partition) and top run M,
-which `make signoff` rebuilt in one pass from a clean clone of commit `33f8a22` with
-commit `88071dc` pulled in before any stage that it changes (`runs/rebuild_zb_m.rst`).
-Every figure below comes from that rebuild unless its row names another run. One own
-check fails on it: the clock trunk rule, the one row left in `signoff/pending`.
+Release 1.1 (`doc/release.rst`) is the rebuild of both levels at `KNOTS` = 9 by `make
+signoff` in a clean clone of commit `eeaaaea`, which took in commit `87a8196` after the
+top's first ECO round stopped (`runs/rebuild_zf_n.rst`). Its partition is run ZF and its
+top is top run N. Every figure below comes from that rebuild unless its row names another
+run.
+
+**The design is not signed off.** The statement of work counts it signed off when one
+clean `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass.
+On release 1.1 the partition passes `signoff`, but the top fails it on setup and on the
+fanout of two `ring_clk` buffers, and the clock trunk rule and flat timing fail among the
+own checks. Each miss is a row of `signoff/pending`. Release 1.0 (run ZB with top run M)
+stays the last release whose two levels both pass `signoff`; it fails the trunk rule too.
 
 What passes:
 
-- The partition, run ZB: `signoff run` SIGNOFF PASS with 28 checks and `--release` with
-  29, DRC and LVS among them (`runs/signoff_corr_zb.txt`, `runs/signoff_corr_zb_release.txt`).
-  Its own checks pass except the trunk rule: floorplan, clock skew 0.170 ns and insertion
-  2.005 to 2.175 ns (budgets 0.25 and 2.8 ns), every flop on a chain, the scan shift of
-  all 8 chains, the `scan_en` tree and the four-state reset simulation
-  (`runs/own_checks_zb_m.txt`).
-- The top, top run M on run ZB's views: `signoff run` SIGNOFF PASS with 29 checks and
-  `--release` with 30, DRC, LVS, antennas, clocks, timing on the views, IR and power
-  among them (`runs/signoff_top_m.txt`, `runs/signoff_top_m_release.txt`). The clock pin
-  that failed top run L now has a buffer of its own, and the worst clock pin slew at the
-  typical corner is 89.61 ps against 150 ps.
-- Flat timing over both levels (`flat_timing.py`, final netlists and SPEF of run ZB and
-  top run M): all 8 mode and corner sessions meet setup and hold, and the flat `clk` skew
-  is 0.435 ns over 20,327 sinks (budget 0.6 ns).
+- The partition, run ZF: `signoff run` SIGNOFF PASS with 28 checks and `--release` with
+  29, DRC and LVS among them (`runs/signoff_corr_zf.txt`, `runs/signoff_corr_zf_release.txt`).
+  Its own checks pass except the trunk rule: floorplan, clock skew 0.173 ns and insertion
+  2.002 to 2.175 ns (budgets 0.25 and 2.8 ns), every flop on a chain, the scan shift of
+  all 8 chains, the `scan_en` tree, the four-state reset simulation and the clock rule
+  check's own failing input (`runs/own_checks_zf_n.txt`).
+- The top, top run N on run ZF's views: every `signoff` check but `slack` and
+  `electrical` passes, 27 checks in all, DRC, LVS, antennas (now with the partition's antenna areas), clocks, IR and power among them (`runs/signoff_top_n.txt`).
 - The top's own checks: floorplan, every flop on a chain (20,474), the scan shift of all 9
-  chains, the strict antenna deck (18 ratios within the 220 that may stand, none over), the
-  four-state reset simulation of both netlists and the `scan_en` tree, which is timed
-  against half the 40 ns shift period at both levels (`doc/spec.rst`).
-- The hand-off of both levels (`make handoff`, run by `make signoff`): views, reports and
-  manifest, with 29 view checks passing (`runs/handoff_summary_zb_m.txt`).
-- CI (`make ci`) on clean clones of commits `ddfbd40` and `1941ce1`, with an empty HOME:
-  7 of 7 steps pass; the commit after the last changes only this README.
+  chains, the `scan_en` tree, the strict antenna deck (18 ratios within the 220 that may stand, none over), and the four-state reset simulation of both
+  netlists (`runs/own_checks_zf_n.txt`).
+- CI (`make ci`) on clean clones of commits `eeaaaea` and `87a8196` with an empty HOME:
+  7 of 7 steps pass (`runs/ci_runs.txt`). The commits after `87a8196` change documents and
+  records, and no step of CI or of the build reads them.
 
-What does not pass (the row of `signoff/pending`):
+What does not pass (the rows of `signoff/pending`):
 
-- The clock trunk rule (Metal4 and Metal5 at double width above the leaf buffers, Metal5
-  only over the LUT band) fails on 336 of run ZB's 829 trunk nets and on 218 of top run
-  M's 419. Three attempts have each lowered the count: clipping the trunks' pin-access
-  guides at the main route, giving the clock balance's stubs the rule, and clipping the
-  guides again before every ECO reroute. The last is a trial (ZC) on run ZB's route,
-  with 212 of 821 left, and is not in the release's flow. What remains is Metal2 and
-  Metal3 more than 2 um from a pin on short nets, where the detailed router leaves its
-  guides, Metal4 in the LUT band, and the top's hub nets, which are routed at default
-  width (`runs/trunk_guides_zc.txt`).
+- The clock trunk rule fails on 158 of run ZF's 821 trunk nets and on 247 of top run N's
+  464. The rule is the plan's revised one: clock nets above the leaf buffers on Metal4 and
+  Metal5 at double width, Metal4 allowed in the LUT band, and only wire within 2 um of a
+  pin shape off those layers or narrow. Five attempts have moved the count, two of them in
+  the flow (the guides clipped before every ECO reroute, and the top's hub nets at double
+  width) and three as trials that were not kept (the tree without short trunk nets, the
+  trunks routed again alone, and the balance delay in a driver's size). The nets that fail
+  span several gcells and reach their Metal4 track from a pin with a Metal2 or Metal3 jog
+  past the 2 um reach, and at the top 11 leaf nets that the fifth ECO round left driving
+  isolation buffers only stay at default width (`runs/trunk_census_zf.txt`,
+  `runs/tree_trial_ze.rst`, `runs/trunk_reroute_zg.rst`, `runs/rebuild_zf_n.rst`).
+- Top run N misses setup by 0.738 ns on 43 solver endpoints (0.421 ns on 12 fresh), on
+  paths from the sequencer's state to the divider's numerator through two `sg13g2_a22oi_1`
+  gates, a cell the kit has in one size, each on about 53 fF of wire. The top's ECO
+  rounds after the first may only resize. Top run M met setup, and no run has yet told
+  whether the top's new scan order or its hub change moved the solver's wires.
+- Two `ring_clk` tree buffers of top run N drive 16 loads each against the fanout limit of 8.
+- Flat timing misses setup on the same solver paths; its hold, skew (0.568 ns) and
+  insertion (3.523 ns) are met.
 
-Partition figures come from run ZB and top figures from top run M, in their whole
-sign-off runs (`runs/signoff_corr_zb.txt`, `runs/signoff_top_m.txt`), and flat figures
-from `flat_timing.py` on both. Both levels' sign-off figures are in `runs/signoff.csv`,
-recorded by those runs (`--record`). The worst paths of each level and of flat timing
-are in `runs/worst_paths.txt`.
+The figures below are release 1.1's. The worst paths of each level and of flat timing
+for release 1.0 are in `runs/worst_paths.txt`; those of release 1.1 are in the sign-off
+folders of the rebuild and in the flat timing logs, with the named paths of the statement
+of work below.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup +0.025 ns, met | sign-off, run ZB |
-| same, fresh | 7.272 ns | +0.301 ns, met | sign-off, run ZB |
-| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | met: 0.000 ns at a lockup latch that borrows, no failing endpoint; fresh +0.126 ns | sign-off, top run M |
-| same, flat over both levels | 7.272 ns | met in every mode and corner: 0.000 ns at a lockup latch that borrows, no failing endpoint (`func`, slow); +0.126 ns fresh | `flat_timing.py`, run ZB with top run M |
-| hold at the fast corner, aged and fresh | met | partition +0.034 ns (run ZB), top +0.058 ns on the views (top run M); flat +0.034 ns | sign-off; `flat_timing.py` |
-| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run M |
-| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run M |
-| partition utilisation, outline | 52%, 1.5:1 wide | 51.9% at global placement (58.3% routed, fill left out), die 1647.36 x 1099.98 um (1.498:1) | `check_floorplan.py` and sign-off, run ZB |
-| top die, channels | plain channels of at most 40 um | die 3523.68 x 2847.60 um, channels 39.84 um | `check_top_floorplan.py`, top run M |
-| partition cells | planned 33,000 | 32,545 synthesised | sign-off `size`, run ZB |
-| top cells, partitions as black boxes | planned 26,000 | 21,431 synthesised | sign-off `size`, top run M |
-| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 2.005 to 2.175 ns | `check_corr_clock.tcl`, run ZB |
-| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.170 ns, met | `check_corr_clock.tcl`, run ZB |
-| top insertion to the partition pins | 2.3 ns | 1.475 to 1.692 ns | flow's final report, top run M |
-| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.397 ns, 0.435 ns, met | `flat_timing.py`, run ZB with top run M |
-| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition 43.3 ps, top 89.6 ps at typical, met | sign-off `clocks`, run ZB and top run M |
-| signal transition | 1 ns | met | sign-off `electrical`, run ZB and top run M |
-| pin capacitance | Liberty's limits | met | sign-off `electrical`, run ZB and top run M |
-| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.065% VDD, 0.164% VSS (run ZB); top 0.482% VDD, 0.459% VSS (top run M); sum 0.547% VDD, 0.623% VSS; ideal supplies at each level's pins | sign-off `ir`, run ZB and top run M |
-| power | none | partition 53.7 mW (run ZB), top 271.0 mW (top run M, each partition counted at its own 53.7 mW) on the workload | sign-off `power` |
-| clock trunks on Metal4/Metal5 at double width, Metal5 only over the LUT band | every trunk net | 336 of 829 fail (run ZB), 218 of 419 (top run M), missed; 212 of 821 on trial ZC | `check_clock_rule.py` |
-| `scan_en` tree within half the shift period | 20 ns | setup +16.434 ns, hold +0.280 ns (run ZB); setup +13.406 ns, hold +0.214 ns (top run M); met | `scan_en_timing.tcl`, run ZB and top run M |
-| routing, LVS, parasitics | clean | clean | sign-off, run ZB and top run M |
-| DRC, antennas | clean | clean (run ZB, top run M); the top's strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run M) | sign-off, run ZB and top run M; `strict_antenna.py` |
-| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZB); 9 of 9 (top run M with run ZB) | `scan_shift_sim.py` |
-| every flop on a chain | all | 4,281 of 4,281 (run ZB); 20,474 of 20,474 (top run M) | `check_scan_chains.py` |
-| coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZB); top 99.07% and 97.69% (top run M) | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run ZB); top 29 of 30 and 18 of 20 (top run M) | sign-off `mutants` |
-| no control output unknown after reset | none | none on the RTL and on the netlists of run ZB and top run M | `four_state_sim.py` |
+| core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup +0.022 ns, met | sign-off, run ZF |
+| same, fresh | 7.272 ns | +0.275 ns, met | sign-off, run ZF |
+| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | -0.738 ns on 43 solver endpoints, missed; fresh -0.421 ns | sign-off, top run N |
+| same, flat over both levels | 7.272 ns | -0.738 ns (`func`, slow), missed; `shift` met | `flat_timing.py`, run ZF with top run N |
+| hold at the fast corner, aged and fresh | met | partition +0.039 ns (run ZF), top +0.049 ns (sign-off, top run N); flat +0.037 ns | sign-off; `flat_timing.py` |
+| paths that set the clock, flat, `func` slow | met | solver accumulate +0.718 ns, conditioning shift +1.824 ns, LUT interpolator +0.022 ns, matrix multipliers +0.159 ns, top to partitions +0.233 ns, partitions to top +0.388 ns | `flat_timing.py`, run ZF with top run N |
+| same, with the kit's own cell Liberty | met | +0.542, +1.706, -0.231, -0.114, +0.143 and +0.262 ns; worst -0.892 ns on 377 endpoints | `flat_timing.py --cell-liberty kit` |
+| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run N |
+| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run N |
+| partition die area | 1,812,100 um2 | 1,812,063 um2, die 1647.36 x 1099.98 um | sign-off `goals`, run ZF |
+| partition utilisation | 52% | 51.9% at global placement, 58.3% routed (fill left out) | `check_floorplan.py` and sign-off, run ZF |
+| top die area | 10,034,100 um2 | 10,034,031 um2, die 3523.68 x 2847.60 um | sign-off `goals`, top run N |
+| partition cells | planned 33,000 | 32,545 synthesised | sign-off `size`, run ZF |
+| partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 2.002 to 2.175 ns | `check_corr_clock.tcl`, run ZF |
+| partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.173 ns, met | `check_corr_clock.tcl`, run ZF |
+| top insertion to the partition pins | 2.3 ns | 1.549 to 1.818 ns | flow's final report, top run N |
+| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.523 ns, 0.568 ns, met | `flat_timing.py`, run ZF with top run N |
+| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition 43.3 ps (run ZF), top 99.3 ps (top run N) at typical, met | sign-off `clocks` |
+| fanout | Liberty's limit of 8 | partition met; top: two `ring_clk` buffers at 16, missed | sign-off `electrical` |
+| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.065% VDD, 0.164% VSS (run ZF); top 0.50% VDD, 0.47% VSS (top run N); ideal supplies at each level's pins | sign-off `ir` |
+| power | none | partition 53.5 mW (run ZF), top 261.1 mW (top run N, each partition at its own 53.5 mW) on the workload | sign-off `power` |
+| clock trunks on Metal4/Metal5 at double width | every trunk net | 158 of 821 fail (run ZF), 247 of 464 (top run N), missed | `check_clock_rule.py` |
+| trunks' Metal4 in the LUT band | reported | 3,844 um, beside 55,411 um of every net's Metal4 in the band (7.0% of its tracks; global route 36.9%) | `check_clock_rule.py`, run ZF |
+| `scan_en` tree within half the shift period | 20 ns | met at both levels | `scan_en_timing.tcl`, run ZF and top run N |
+| routing, LVS, parasitics | clean | clean | sign-off, run ZF and top run N |
+| DRC, antennas | clean | clean (run ZF); top clean, and the strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run N) | sign-off; `strict_antenna.py` |
+| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZF); 9 of 9 (top run N with run ZF) | `scan_shift_sim.py` |
+| every flop on a chain | all | 4,281 of 4,281 (run ZF); 20,474 of 20,474 (top run N) | `check_scan_chains.py` |
+| coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZF); top 99.07% and 97.70% (top run N) | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run ZF); top 29 of 30 and 19 of 20 (top run N) | sign-off `mutants` |
+| no control output unknown after reset | none | none on the RTL and on the netlists of run ZF and top run N | `four_state_sim.py` |
 
 Proofs that sign-off leaves open: the partition's `rtl` check rests 258 of 14,001 compare
-points (`u_curves.out_data`) on random cycles (run ZB), and the top's rests 1 of 10,821
-(`u_solver.u_sequencer.rows[3]`) on them (top run M).
+points (`u_curves.out_data`) on random cycles (run ZF).
 
 What is closed:
 
 - the specification, the interface contract and the review tables; `KNOTS` is 9 by the
   sizing rule, and the specification records the reason, the count and the outline
 - the RTL of both levels at full size, frozen again at commit `fe73c25`, with each change
-  since the first freeze listed with its reason in `doc/spec.rst`
+  since the first freeze listed with its reason in `doc/spec.rst`, the last the ring
+  station's FIFO read mux (commit `89883dc`, `runs/top_ring_fifo.txt`)
 - benches of both levels (partition 12 runs, top 10 runs) passing on the RTL, the top's
-  with short statistics segments since commit `88071dc` and with a solver busy period
-  over 2^16 cycles since commit `2711f1c`
-- the flow of both levels from synthesis to GDS, views and sign-off, run through by
-  `make signoff` from a clean checkout without a stop (run ZB and top run M)
-- the own checks, each seen failing on a bad input (`runs/own_checks.rst`,
-  `runs/rebuild_y_k.rst`): floorplan, partition clock skew and insertion, clock rule at
-  both levels, scan chains traced against the flush, four-state, flat timing, strict
-  antennas, supply shorts, `scan_en` timing
-- the hand-off views and reports and their checkers (`make handoff`), `doc/integration.rst`
-  and `doc/release.rst`
+  with short statistics segments, a core-reset release sweep and a solver busy period
+  over 2^16 cycles (commit `7ae93bb`)
+- the flow of both levels from synthesis to GDS, views and sign-off; `make signoff` ran
+  through release 1.0 without a stop (run ZB and top run M) and release 1.1 with one
+- the own checks, each seen failing on a bad input (`runs/own_checks.rst`): floorplan,
+  partition clock skew and insertion, clock rule at both levels (its failing input runs
+  with the partition's own checks), scan chains traced against the flush, four-state,
+  flat timing, strict antennas, supply shorts, `scan_en` timing
+- the hand-off views and reports and their checkers (`make handoff`), with antenna areas in
+  both abstracts and the derate correction in both levels' Liberty views,
+  `doc/integration.rst` and `doc/release.rst`
 
-What is open besides the row above:
+What is open besides the rows above:
 
 - known weaknesses: the short-segment stage of the top bench tests the re-arm of
-  `STATUS` bit 3 on lane 3 alone; top mutants 19 and 104 (the latter proved equivalent
-  by `tests/formal/prove_sequencer.sh`) and partition mutants 90 and 95 survive, each
-  with its reason in `runs/runs.rst`; the top's Liberty view has no
-  derate correction at its inputs (`doc/integration.rst`); the hand-off reports list a
-  failing figure as an open item but do not fail on it; no capture mode is constrained
+  `STATUS` bit 3 on lane 3 alone; top mutant 19 survives (it bypasses partition 0's reset
+  synchroniser, `runs/runs.rst`), top mutant 104 is proved equivalent by
+  `tests/formal/prove_sequencer.sh` and still counts as a survivor in sign-off, and
+  partition mutants 90 and 95 survive, each with its reason in `runs/runs.rst`; the
+  hand-off reports list a failing figure as an open item but do not fail on it; no
+  capture mode is constrained
+- the ECO rounds: each of the five still repairs something (`runs/eco_rounds_zf.rst`),
+  and the work that could move ahead of routing has not been moved
 
 ## Using it
 
@@ -165,15 +178,21 @@ wall time to `build/stage_times.txt`, and `scripts/stage_times.py` sums it by st
 `build/` holds every result and is never committed.
 
 `make signoff` ends with a non-zero status while an own check fails, which the
-clock trunk rule does today. The release runs (`signoff run --release`) are listed in
+clock trunk rule and flat timing do today. The release runs (`signoff run --release`) are listed in
 `doc/release.rst`.
 
-The rebuild of run ZB and top run M took 4.0 hours on this 15-core machine from the
-first synthesis to the end of the hand-off, without a stop: 2.2 hours of stage time for
-the partition (detailed routing 22 minutes, five ECO rounds 59, sign-off 24) and 2.9 for
-the top beside it (detailed routing 33 minutes, five ECO rounds 54, sign-off 36), both
-with the release runs, which ran outside `make` beside them, and 53 minutes of own
-checks and hand-off at the end. The stage times are in `runs/rebuild_zb_m_times.txt`.
+The wall time of a rebuild on this 15-core machine, from the first synthesis, has ranged
+as follows over the recorded rebuilds:
+
+| Rebuild | Span | Wall time | Record |
+|---|---|---|---|
+| run Z and top run L | first synthesis to the end of the top's sign-off | 4.4 h | `runs/rebuild_z_l_times.txt` |
+| run ZB and top run M (release 1.0) | first synthesis to the end of the hand-off, no stop | 4.0 h | `runs/rebuild_zb_m_times.txt` |
+| run ZF and top run N (release 1.1) | first synthesis to the top's GDS, one stop of 23 minutes | 2.7 h | `runs/rebuild_zf_n_times.txt` |
+
+The sign-off of both levels, the own checks and the hand-off add about 1.5 hours to the
+last figure. The partition's five ECO rounds took 54 minutes of stage time in run ZF and
+the top's 49 minutes in top run N (`runs/eco_rounds_zf.rst`).
 
 ## Layout
 

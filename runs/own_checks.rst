@@ -47,6 +47,13 @@ recorded here. The sign-off command's own checks are not in this list.
        partition's SPEF given as the top's, a skew over its limit
      - "is missing", "1 modules are missing", "30045 drivers have no
        parasitics", exit 1 on the skew
+   * - ``scripts/flat_timing.py --cell-liberty``
+     - a cell Liberty choice other than ``platform`` or ``kit`` (``CELL_LIBERTY=bogus``)
+     - "FAIL no cell Liberty bogus", exit 1. The named-path groups' own failure
+       ("no registers for the paths of ...") has not been run on a bad input
+   * - ``scripts/trunk_census.py``
+     - a clock rule log cut before its summary line
+     - "trunk census: no summary line in the clock rule's log", exit 1
    * - ``scripts/check_top_floorplan.py``
      - a copy with ``u_corr3`` turned R0 and moved 20 um east
      - exit 1 on orientation, column alignment, "south channel 59.84 um" and the

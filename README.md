@@ -46,9 +46,9 @@ What passes:
 - The top's own checks: floorplan, every flop on a chain (20,474), the scan shift of all 9
   chains, the `scan_en` tree, the strict antenna deck (18 ratios within the 220 that may stand, none over), and the four-state reset simulation of both
   netlists (`runs/own_checks_zf_n.txt`).
-- CI (`make ci`) on clean clones of commits `eeaaaea` and `87a8196` with an empty HOME:
-  7 of 7 steps pass (`runs/ci_runs.txt`). The commits after `87a8196` change documents and
-  records, and no step of CI or of the build reads them.
+- CI (`make ci`) on clean clones of commits `eeaaaea`, `87a8196` and `9e3cd20` with an
+  empty HOME: 7 of 7 steps pass (`runs/ci_runs.txt`). The commits after `9e3cd20` change
+  only documents and records.
 
 What does not pass (the rows of `signoff/pending`):
 

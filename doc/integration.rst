@@ -50,7 +50,10 @@ The top's Liberty views get the same correction in ``flow/top_views.tcl``. Each
 input value moves by what the derates add on the top's own data and clock paths to
 the edge register, reset synchroniser or partition pin where the input ends, and a
 partition's check values enter as its view gives them, already corrected. The
-correction has not yet run on a top database. Run by ``flow/top_views.tcl`` on the
+correction stopped on release 1.1's top (top run N): the timing model gives
+``scan_en`` a setup of 2.767 ns at the slow corner, where the paths without derates
+give 4.003 ns, so no top view was written (``runs/handoff_summary_zf_n.txt``). Run
+by ``flow/top_views.tcl`` on the
 partition's tree database (4_cts, commit ``8ec3231``) in place of a top, it moved
 all 297 input values, setup by 0.04 to 0.20 ns and hold by 0.11 to 0.15 ns. A
 value that the paths without derates do not repeat stops the step (FLW-51) and

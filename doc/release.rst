@@ -30,8 +30,11 @@ either.
 
 The partition's own checks pass except the trunk rule (158 of 821 trunk nets
 fail). The top's fail the trunk rule (247 of 464) and flat timing, which misses
-setup on the same solver paths (``runs/own_checks_zf_n.txt``). Each miss stands
-in ``signoff/pending`` with its figure and cause.
+setup on the same solver paths (``runs/own_checks_zf_n.txt``). The hand-off wrote
+the partition's views and the reports, but stopped at the top's Liberty views,
+whose new derate correction found the timing model's ``scan_en`` setup out of
+step with the paths (``runs/handoff_summary_zf_n.txt``). Each miss stands in
+``signoff/pending`` with its figure and cause.
 
 The clock trunk rule belongs to the 15-year service grade. Clock nets above the
 leaf buffers switch every cycle for the whole service life, so they must run on

@@ -71,6 +71,11 @@ What does not pass (the rows of `signoff/pending`):
 - Two `ring_clk` tree buffers of top run N drive 16 loads each against the fanout limit of 8.
 - Flat timing misses setup on the same solver paths; its hold, skew (0.568 ns) and
   insertion (3.523 ns) are met.
+- The hand-off stops at the top's Liberty views: the derate correction, new in this
+  release and never run on a top before, finds that the timing model's `scan_en` setup
+  (2.767 ns at the slow corner) is not what the plain paths give (4.003 ns), and writes no
+  view rather than a wrong one. The manifest and the view check did not run
+  (`runs/handoff_summary_zf_n.txt`).
 
 The figures below are release 1.1's. The worst paths of each level and of flat timing
 for release 1.0 are in `runs/worst_paths.txt`; those of release 1.1 are in the sign-off
@@ -131,8 +136,8 @@ What is closed:
   with the partition's own checks), scan chains traced against the flush, four-state,
   flat timing, strict antennas, supply shorts, `scan_en` timing
 - the hand-off views and reports and their checkers (`make handoff`), with antenna areas in
-  both abstracts and the derate correction in both levels' Liberty views,
-  `doc/integration.rst` and `doc/release.rst`
+  both abstracts, for release 1.0 and for release 1.1's partition; `doc/integration.rst`
+  and `doc/release.rst`
 
 What is open besides the rows above:
 

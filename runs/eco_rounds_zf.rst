@@ -40,5 +40,5 @@ first two could move ahead of routing:
   them over 80% of the limit, as round four does on the route.
 
 None of this was run in this release. Each change has to be judged through a route and all
-the rounds (about 1.5 hours), and the session's runs went to the trunk rule. The rebuild keeps
+the rounds (about 1.5 hours), and this release's runs went to the trunk rule. The rebuild keeps
 the five rounds.

@@ -77,6 +77,11 @@ recorded here. The sign-off command's own checks are not in this list.
        parasitics check lists; on run N's second ECO round, "0 of 47565 nets
        open ... 399 nets without wires", exit 1, the nets that sign-off's
        routing check found unrouted on run N
+   * - input derate cross-check (``derate_input_checks`` in ``flow/view_derates.tcl``)
+     - copies of top run N's slow model with ``scan_en``'s ``clk`` setup raised by
+       1.2 ns, ``rst_n``'s setup arc moved to ``ring_clk``, and ``scan_en``'s
+       ``ring_clk`` hold arc dropped (``scripts/bad_view_derates.tcl``)
+     - FLW-0051, FLW-0050 and FLW-0052 in turn (``runs/top_views_derate.rst``)
    * - partition bench
      - a corrupted case file, a missing case file, RTL mutants
      - BENCH FAIL in each case

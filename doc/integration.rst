@@ -50,14 +50,19 @@ The top's Liberty views get the same correction in ``flow/top_views.tcl``. Each
 input value moves by what the derates add on the top's own data and clock paths to
 the edge register, reset synchroniser or partition pin where the input ends, and a
 partition's check values enter as its view gives them, already corrected. The
-correction stopped on release 1.1's top (top run N): the timing model gives
-``scan_en`` a setup of 2.767 ns at the slow corner, where the paths without derates
-give 4.003 ns, so no top view was written (``runs/handoff_summary_zf_n.txt``). Run
-by ``flow/top_views.tcl`` on the
-partition's tree database (4_cts, commit ``8ec3231``) in place of a top, it moved
-all 297 input values, setup by 0.04 to 0.20 ns and hold by 0.11 to 0.15 ns. A
-value that the paths without derates do not repeat stops the step (FLW-51) and
-leaves no view.
+values are matched by input, edge and clock, and the paths are launched as
+``write_timing_model`` launches them, from the default arrival clock with the port
+delays set aside. On release 1.1's top (top run N) the correction first stopped,
+because it took the worst of ``scan_en``'s two clocks (``clk`` 2.767 ns against
+``ring_clk`` 4.003 ns of setup at the slow corner, ``runs/handoff_summary_zf_n.txt``).
+Matched by clock, it wrote all three views from copies of top run N's data and
+moved 1702 values at each corner, setup by 0.02 to 0.41 ns and hold by 0.04 to
+0.34 ns (``runs/top_views_derate.rst``). The hand-off has not been run again since.
+Run by ``flow/top_views.tcl`` on the partition's tree database (4_cts, commit
+``8ec3231``) in place of a top, the correction moved all 297 input values, setup by
+0.04 to 0.20 ns and hold by 0.11 to 0.15 ns. A value that the paths without derates
+do not repeat stops the step (FLW-51) and leaves no view, and so do a value without
+paths (FLW-50) and a check of the paths that the model lacks (FLW-52).
 
 Both abstracts carry antenna areas, so that the chip's antenna check sees the
 gates behind each input pin and the driver behind each output pin.
@@ -308,12 +313,10 @@ The current list is kept in the status section of ``README.md`` and in
   partition's 821 trunk nets (run ZF) and on 247 of the top's 464 (top run N),
   so release 1.1 is not signed off (:doc:`release`). Skew and clock pin slew
   meet their limits at both levels.
-* ``flow/top_views.tcl`` writes the top's Liberty without the input correction
-  of ``flow/views.tcl``, so the setup and hold values of the top's own inputs
-  leave out the derates on the top's cells. The correction was tried there, and
-  its cross-check stopped it: on top run H the model's ``scan_en`` setup (3.29 ns)
-  is not the one that the plain paths give (3.92 ns), because some of the top's
-  input paths end at the partitions' own check arcs.
+* Release 1.1 has no Liberty view of the top, because its hand-off stopped at
+  the input correction. The correction now matches the model's values by clock
+  and writes the views from copies of top run N's data
+  (``runs/top_views_derate.rst``), but ``make handoff`` has not been run again.
 * The hand-off SDC files take one reference register for all three corners,
   while sign-off picks it per corner, so a port budget can differ slightly from
   sign-off's at a corner.

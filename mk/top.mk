@@ -202,10 +202,37 @@ $(TOP)/5_opens5.odb: $(TOP)/5_opens5.digest
 	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens5/open_nets.txt"; \
 	exit 1
 
-top-eco: $(TOP)/5_opens5.odb
+# A sixth round on the fifth one's extraction buffers weak one-size stages of the failing paths,
+# which the sizing-only rounds cannot mend, splits clock buffers over the fanout limit and gives
+# the trunk rule to nets that the fifth round left driving tree cells only (top run N)
+$(TOP)/5_fix.digest: $(TOP)/5_opens5.odb FORCE
+	$(call digest,$< $(CORR_VIEW_FILES) flow/top_fix.tcl flow/top_wire.tcl flow/top_guides.tcl flow/route_again.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)
+
+$(TOP)/5_fix.odb: $(TOP)/5_fix.digest
+	$(TOP_OPENROAD_ENV) SIGNOFF_MODE=func $(OPENROAD) flow/top_fix.tcl 2>&1 | tee $(TOP)/logs/5_fix.log
+
+$(TOP)/5_opens6.digest: $(TOP)/5_fix.odb FORCE
+	$(call digest,$< flow/top_extract.tcl flow/top_reroute_opens.tcl flow/top_guides.tcl flow/route_again.tcl scripts/open_nets.py $(COMMON))
+
+$(TOP)/5_opens6.odb: $(TOP)/5_opens6.digest
+	cp $(TOP)/5_fix.odb $(TOP)/5_opens6_work.odb
+	for pass in $$(seq $(TOP_OPENS_PASSES)); do \
+	  $(TOP_OPENROAD_ENV) EXTRACT_INPUT=5_opens6_work EXTRACT_DIR=opens6 $(OPENROAD) flow/top_extract.tcl > $(TOP)/logs/5_opens6_extract_$$pass.log 2>&1; \
+	  if python3 scripts/open_nets.py $(TOP)/opens6/nominal.spef --unrouted $(TOP)/opens6/unrouted_nets.txt --list $(TOP)/opens6/open_nets.txt --fail \
+	      | tee $(TOP)/logs/5_opens6_check_$$pass.log | tail -1; then \
+	    mv $(TOP)/5_opens6_work.odb $(TOP)/5_opens6.odb; \
+	    exit 0; \
+	  fi; \
+	  $(TOP_OPENROAD_ENV) OPENS_INPUT=5_opens6_work OPENS_OUTPUT=5_opens6_work OPENS_LIST=opens6/open_nets.txt \
+	    $(OPENROAD) flow/top_reroute_opens.tcl > $(TOP)/logs/5_opens6_reroute_$$pass.log 2>&1; \
+	done; \
+	echo "open nets remain after $(TOP_OPENS_PASSES) passes, see $(TOP)/opens6/open_nets.txt"; \
+	exit 1
+
+top-eco: $(TOP)/5_opens6.odb
 
 # Final database, DEF, netlist, parasitics per corner, and timing in func at slow and fast
-TOP_FINAL_INPUT := $(TOP)/5_opens5.odb
+TOP_FINAL_INPUT := $(TOP)/5_opens6.odb
 
 $(TOP)/6_final.digest: $(TOP_FINAL_INPUT) FORCE
 	$(call digest,$< $(CORR_VIEW_FILES) flow/top_final.tcl flow/top_clock.tcl flow/signoff_libs.tcl $(TOP_SDC_INPUTS) $(COMMON),func)

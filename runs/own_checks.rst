@@ -49,8 +49,12 @@ recorded here. The sign-off command's own checks are not in this list.
        parasitics", exit 1 on the skew
    * - ``scripts/flat_timing.py --cell-liberty``
      - a cell Liberty choice other than ``platform`` or ``kit`` (``CELL_LIBERTY=bogus``)
-     - "FAIL no cell Liberty bogus", exit 1. The named-path groups' own failure
-       ("no registers for the paths of ...") has not been run on a bad input
+     - "FAIL no cell Liberty bogus", exit 1
+   * - ``scripts/flat_timing.tcl``, paths that set the clock
+     - top run N's netlist with every ``accumulator`` name changed to
+       ``accumulatr`` (``func``, slow)
+     - "no registers for the paths of the solver accumulate", exit 1, beside the
+       parasitics miss that the renamed registers' nets bring
    * - ``scripts/trunk_census.py``
      - a clock rule log cut before its summary line
      - "trunk census: no summary line in the clock rule's log", exit 1

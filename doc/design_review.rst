@@ -251,6 +251,8 @@ T2's fix was tried on its own (trial ZE) and did not lower the count.
      - trial HS (``runs/top_hub_scan.rst``) and top run N: global routing
        ends with no overflow, and no trunk net is narrow after the route.
        After the ECO rounds 11 leaf nets whose registers the fifth round
-       moved onto isolation buffers drive only buffers and are narrow
-       (``runs/rebuild_zf_n.rst``)
-     - open
+       moved onto isolation buffers drove only buffers and were narrow
+       (``runs/rebuild_zf_n.rst``). The sixth round gives such nets the rule
+       and routes them again, and top run Q has no narrow trunk net
+       (``runs/top_fix_q.rst``)
+     - closed

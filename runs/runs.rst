@@ -474,6 +474,31 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0
      - 0 (router); trunk rule 247 of 464 fail, 11 of them narrow; flat skew 0.568 ns
      - :doc:`rebuild_zf_n`
+   * - O
+     - top run N with a sixth ECO round: weak one-size stages over 0.4 ns buffered (38),
+       clock buffers over the fanout limit split, trunk rule on 11 nets (not kept)
+     - -0.031 on 1 endpoint (flow's final report)
+     -
+     - +0.05 fast (flow)
+     - 0
+     - 0 (router)
+     - :doc:`top_fix_q`
+   * - P
+     - run O's round with a threshold of 0.3 ns (56 stages buffered) (not kept)
+     - -0.195 on 5 endpoints (flow's final report)
+     -
+     - +0.05 fast (flow)
+     - 0
+     - 0 (router)
+     - :doc:`top_fix_q`
+   * - Q
+     - run P's round with a sizing margin of 0.2 ns (``flow/top_fix.tcl``)
+     - +0.042 (flow's final report); flat +0.022 in the partition
+     - 0
+     - +0.052 fast (flow)
+     - 0
+     - 0 (router); trunk rule 245 of 467 fail, none narrow; flat skew 0.568 ns
+     - :doc:`top_fix_q`
 
 Surviving mutants
 -----------------

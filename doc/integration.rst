@@ -57,7 +57,8 @@ because it took the worst of ``scan_en``'s two clocks (``clk`` 2.767 ns against
 ``ring_clk`` 4.003 ns of setup at the slow corner, ``runs/handoff_summary_zf_n.txt``).
 Matched by clock, it wrote all three views from copies of top run N's data and
 moved 1702 values at each corner, setup by 0.02 to 0.41 ns and hold by 0.04 to
-0.34 ns (``runs/top_views_derate.rst``). The hand-off has not been run again since.
+0.34 ns (``runs/top_views_derate.rst``). The hand-off of run ZF and top run Q then
+wrote them (``runs/handoff_summary_zf_q.txt``).
 Run by ``flow/top_views.tcl`` on the partition's tree database (4_cts, commit
 ``8ec3231``) in place of a top, the correction moved all 297 input values, setup by
 0.04 to 0.20 ns and hold by 0.11 to 0.15 ns. A value that the paths without derates
@@ -276,9 +277,10 @@ The kit characterises its SRAMs' fast corner at -55 C, against -40 C for the
 cells. The kit's own cell Liberty (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/``)
 is a newer revision and reads the paths slower, so the chip should time
 ``cmc_top`` with the platform's copy or allow for the difference. Flat timing
-over release 1.1 (run ZF with top run N, ``flat_timing.py`` and
+over run ZF with top run N (``flat_timing.py`` and
 ``flat_timing.py --cell-liberty kit``) gives these figures in ``func`` at the
-slow corner:
+slow corner. Top run N is the top before the sixth ECO round, and the kit's
+Liberty was not run on top run Q, whose platform figures are in the README.
 
 .. csv-table::
    :header: "Paths", "Platform's copy (ns)", "Kit's Liberty (ns)"
@@ -306,17 +308,17 @@ The current list is kept in the status section of ``README.md`` and in
 * ``scan_en`` is timed against half the 40 ns shift period. Its tree in the top
   takes about 3 ns from the port to the partitions' pins, so ``scan_en`` must
   not change within one functional period of a capture edge.
-* Flat timing over release 1.1 misses setup in ``func`` at the slow corner by
-  0.738 ns on 43 of the top's solver endpoints, the paths on which top run N
-  fails sign-off. Release 1.0's flat timing passed.
+* Flat timing over release 1.1 (run ZF with top run Q) meets setup with
+  0.022 ns to spare, on the partition's LUT interpolator. With the kit's own
+  cell Liberty the partition's paths miss (the table above, on top run N).
 * The clock trunk rule of the 15-year service grade is missed on 158 of the
-  partition's 821 trunk nets (run ZF) and on 247 of the top's 464 (top run N),
+  partition's 821 trunk nets (run ZF) and on 245 of the top's 467 (top run Q),
   so release 1.1 is not signed off (:doc:`release`). Skew and clock pin slew
   meet their limits at both levels.
-* Release 1.1 has no Liberty view of the top, because its hand-off stopped at
-  the input correction. The correction now matches the model's values by clock
-  and writes the views from copies of top run N's data
-  (``runs/top_views_derate.rst``), but ``make handoff`` has not been run again.
+* The top's timing model gives ``scan_out[0]`` to ``scan_out[7]`` a
+  clock-to-output that changes between sessions on the same inputs
+  (``runs/top_views_derate.rst``), so those arcs of ``cmc_top_*.lib`` should be
+  checked against the top's own timing before the chip relies on them.
 * The hand-off SDC files take one reference register for all three corners,
   while sign-off picks it per corner, so a port budget can differ slightly from
   sign-off's at a corner.

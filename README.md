@@ -12,7 +12,7 @@ through. The core clock is 137.5 MHz.
 
 ![cmc_top as laid out](runs/cmc_top_final.png)
 
-`cmc_top` from its GDS (top run N, on the partition of run ZF), TopMetal1 and TopMetal2
+`cmc_top` from its GDS (top run Q, on the partition of run ZF), TopMetal1 and TopMetal2
 left out: the four partitions in two rows with their 20 SRAMs, `u_corr1` and `u_corr3`
 mirrored, the spine between the rows with the solver, the register ring station and the
 bus stages, and margins at the die edges. The partition alone is in
@@ -20,18 +20,20 @@ bus stages, and margins at the die edges. The partition alone is in
 
 ## Status
 
-Release 1.1 (`doc/release.rst`) is the rebuild of both levels at `KNOTS` = 9 by `make
-signoff` in a clean clone of commit `eeaaaea`, which took in commit `87a8196` after the
-top's first ECO round stopped (`runs/rebuild_zf_n.rst`). Its partition is run ZF and its
-top is top run N. Every figure below comes from that rebuild unless its row names another
-run.
+Release 1.1 (`doc/release.rst`) is run ZF with top run Q. Run ZF and top run N come from
+the rebuild of both levels by `make signoff` in a clean clone of commit `eeaaaea`, which
+took in commit `87a8196` after the top's first ECO round stopped (`runs/rebuild_zf_n.rst`).
+Top run Q is top run N with the sixth top ECO round of commit `9a51b58` (`flow/top_fix.tcl`,
+`runs/top_fix_q.rst`), run from top run N's fifth round with every earlier stage kept by
+its digest. Every figure below comes from run ZF or top run Q unless its row names another
+run, and the documents and records of commit `516d8a7` give them.
 
 **The design is not signed off.** The statement of work counts it signed off when one
 clean `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass.
-On release 1.1 the partition passes `signoff`, but the top fails it on setup and on the
-fanout of two `ring_clk` buffers, and the clock trunk rule and flat timing fail among the
-own checks. Each miss is a row of `signoff/pending`. Release 1.0 (run ZB with top run M)
-stays the last release whose two levels both pass `signoff`; it fails the trunk rule too.
+Both levels of release 1.1 pass `signoff`, but the clock trunk rule fails among the own
+checks at both levels, and top run Q is not the product of one clean `make signoff`. A
+clean rebuild of commit `59f99cb`, which has the sixth round, was started and is recorded
+when it ends. The trunk rule is the one row of `signoff/pending`.
 
 What passes:
 
@@ -41,83 +43,75 @@ What passes:
   2.002 to 2.175 ns (budgets 0.25 and 2.8 ns), every flop on a chain, the scan shift of
   all 8 chains, the `scan_en` tree, the four-state reset simulation and the clock rule
   check's own failing input (`runs/own_checks_zf_n.txt`).
-- The top, top run N on run ZF's views: every `signoff` check but `slack` and
-  `electrical` passes, 27 checks in all, DRC, LVS, antennas (now with the partition's antenna areas), clocks, IR and power among them (`runs/signoff_top_n.txt`).
+- The top, top run Q on run ZF's views: `signoff run` SIGNOFF PASS with 30 checks, DRC,
+  LVS, antennas (with the partition's antenna areas), clocks, IR and power among them
+  (`runs/signoff_top_q.txt`). `--release` was not run on it.
 - The top's own checks: floorplan, every flop on a chain (20,474), the scan shift of all 9
-  chains, the `scan_en` tree, the strict antenna deck (18 ratios within the 220 that may stand, none over), and the four-state reset simulation of both
-  netlists (`runs/own_checks_zf_n.txt`).
+  chains, the `scan_en` tree, flat timing over both levels (8 of 8 sessions), the strict
+  antenna deck (18 ratios within the 220 that may stand, none over) and the four-state reset simulation of both netlists
+  (`runs/own_checks_zf_q.txt`).
+- The hand-off (`make handoff`) of run ZF and top run Q, with the top's Liberty views now
+  written with the input derate correction, and `check_views.py` passing 31 checks
+  (`runs/handoff_summary_zf_q.txt`, `runs/top_views_derate.rst`).
 - CI (`make ci`) on clean clones of commits `eeaaaea`, `87a8196` and `9e3cd20` with an
-  empty HOME: 7 of 7 steps pass (`runs/ci_runs.txt`). The commits after `9e3cd20` change
-  only documents and records.
+  empty HOME: 7 of 7 steps pass (`runs/ci_runs.txt`). Later runs are listed there.
 
-What does not pass (the rows of `signoff/pending`):
+What does not pass (the row of `signoff/pending`):
 
-- The clock trunk rule fails on 158 of run ZF's 821 trunk nets and on 247 of top run N's
-  464. The rule is the plan's revised one: clock nets above the leaf buffers on Metal4 and
+- The clock trunk rule fails on 158 of run ZF's 821 trunk nets and on 245 of top run Q's
+  467. The rule is the plan's revised one: clock nets above the leaf buffers on Metal4 and
   Metal5 at double width, Metal4 allowed in the LUT band, and only wire within 2 um of a
-  pin shape off those layers or narrow. Five attempts have moved the count, two of them in
-  the flow (the guides clipped before every ECO reroute, and the top's hub nets at double
-  width) and three as trials that were not kept (the tree without short trunk nets, the
-  trunks routed again alone, and the balance delay in a driver's size). The nets that fail
-  span several gcells and reach their Metal4 track from a pin with a Metal2 or Metal3 jog
-  past the 2 um reach, and at the top 11 leaf nets that the fifth ECO round left driving
-  isolation buffers only stay at default width (`runs/trunk_census_zf.txt`,
-  `runs/tree_trial_ze.rst`, `runs/trunk_reroute_zg.rst`, `runs/rebuild_zf_n.rst`).
-- Top run N misses setup by 0.738 ns on 43 solver endpoints (0.421 ns on 12 fresh), on
-  paths from the sequencer's state to the divider's numerator through two `sg13g2_a22oi_1`
-  gates, a cell the kit has in one size, each on about 53 fF of wire. The top's ECO
-  rounds after the first may only resize. Top run M met setup, and no run has yet told
-  whether the top's new scan order or its hub change moved the solver's wires.
-- Two `ring_clk` tree buffers of top run N drive 16 loads each against the fanout limit of 8.
-- Flat timing misses setup on the same solver paths; its hold, skew (0.568 ns) and
-  insertion (3.523 ns) are met.
-- The hand-off stops at the top's Liberty views: the derate correction, new in this
-  release and never run on a top before, finds that the timing model's `scan_en` setup
-  (2.767 ns at the slow corner) is not what the plain paths give (4.003 ns), and writes no
-  view rather than a wrong one. The manifest and the view check did not run
-  (`runs/handoff_summary_zf_n.txt`).
+  pin shape off those layers or narrow. Six attempts have moved the count, three of them in
+  the flow (the guides clipped before every ECO reroute, the top's hub nets at double
+  width, and the rule on nets that the fifth top round leaves driving tree cells only) and
+  three as trials that were not kept (the tree without short trunk nets, the trunks routed
+  again alone, and the balance delay in a driver's size). The nets that fail reach their
+  Metal4 track from a pin with a Metal2 or Metal3 jog past the 2 um reach, and some short
+  nets between neighbouring cells run on Metal2 and Metal3 alone, off their Metal4 and
+  Metal5 guides, which the detailed router treats as soft (`runs/trunk_census_zf.txt`,
+  `runs/tree_trial_ze.rst`, `runs/trunk_reroute_zg.rst`, `runs/top_fix_q.rst`).
 
-The figures below are release 1.1's. The worst paths of each level and of flat timing
-for release 1.0 are in `runs/worst_paths.txt`; those of release 1.1 are in the sign-off
-folders of the rebuild and in the flat timing logs, with the named paths of the statement
-of work below.
+The worst paths of each level and of flat timing for release 1.0 are in
+`runs/worst_paths.txt`; those of release 1.1 are in the sign-off records and the flat
+timing logs, with the named paths of the statement of work below.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup +0.022 ns, met | sign-off, run ZF |
 | same, fresh | 7.272 ns | +0.275 ns, met | sign-off, run ZF |
-| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | -0.738 ns on 43 solver endpoints, missed; fresh -0.421 ns | sign-off, top run N |
-| same, flat over both levels | 7.272 ns | -0.738 ns (`func`, slow), missed; `shift` met | `flat_timing.py`, run ZF with top run N |
-| hold at the fast corner, aged and fresh | met | partition +0.039 ns (run ZF), top +0.049 ns (sign-off, top run N); flat +0.037 ns | sign-off; `flat_timing.py` |
-| paths that set the clock, flat, `func` slow | met | solver accumulate +0.718 ns, conditioning shift +1.824 ns, LUT interpolator +0.022 ns, matrix multipliers +0.159 ns, top to partitions +0.233 ns, partitions to top +0.388 ns | `flat_timing.py`, run ZF with top run N |
-| same, with the kit's own cell Liberty | met | +0.542, +1.706, -0.231, -0.114, +0.143 and +0.262 ns; worst -0.892 ns on 377 endpoints | `flat_timing.py --cell-liberty kit` |
-| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run N |
-| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run N |
+| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | +0.042 ns, met; fresh +0.328 ns | sign-off, top run Q |
+| same, flat over both levels | 7.272 ns | +0.022 ns (`func`, slow, in the partition), met; 8 of 8 sessions | `flat_timing.py`, run ZF with top run Q |
+| hold at the fast corner, aged and fresh | met | partition +0.039 ns (run ZF), top +0.052 ns (sign-off, top run Q); flat +0.037 ns | sign-off; `flat_timing.py` |
+| paths that set the clock, flat, `func` slow | met | solver accumulate +0.720 ns, conditioning shift +1.824 ns, LUT interpolator +0.022 ns, matrix multipliers +0.159 ns, top to partitions +0.270 ns, partitions to top +0.389 ns | `flat_timing.py`, run ZF with top run Q |
+| same, with the kit's own cell Liberty | met | +0.542, +1.706, -0.231, -0.114, +0.143 and +0.262 ns; worst -0.892 ns on 377 endpoints | `flat_timing.py --cell-liberty kit`, run ZF with top run N |
+| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run Q |
+| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run Q |
 | partition die area | 1,812,100 um2 | 1,812,063 um2, die 1647.36 x 1099.98 um | sign-off `goals`, run ZF |
 | partition utilisation | 52% | 51.9% at global placement, 58.3% routed (fill left out) | `check_floorplan.py` and sign-off, run ZF |
-| top die area | 10,034,100 um2 | 10,034,031 um2, die 3523.68 x 2847.60 um | sign-off `goals`, top run N |
+| top die area | 10,034,100 um2 | 10,034,031 um2, die 3523.68 x 2847.60 um | sign-off `goals`, top run Q |
 | partition cells | planned 33,000 | 32,545 synthesised | sign-off `size`, run ZF |
 | partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 2.002 to 2.175 ns | `check_corr_clock.tcl`, run ZF |
 | partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.173 ns, met | `check_corr_clock.tcl`, run ZF |
-| top insertion to the partition pins | 2.3 ns | 1.549 to 1.818 ns | flow's final report, top run N |
-| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.523 ns, 0.568 ns, met | `flat_timing.py`, run ZF with top run N |
-| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition 43.3 ps (run ZF), top 99.3 ps (top run N) at typical, met | sign-off `clocks` |
-| fanout | Liberty's limit of 8 | partition met; top: two `ring_clk` buffers at 16, missed | sign-off `electrical` |
-| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.065% VDD, 0.164% VSS (run ZF); top 0.50% VDD, 0.47% VSS (top run N); ideal supplies at each level's pins | sign-off `ir` |
-| power | none | partition 53.5 mW (run ZF), top 261.1 mW (top run N, each partition at its own 53.5 mW) on the workload | sign-off `power` |
-| clock trunks on Metal4/Metal5 at double width | every trunk net | 158 of 821 fail (run ZF), 247 of 464 (top run N), missed | `check_clock_rule.py` |
+| top insertion to the partition pins | 2.3 ns | 1.551 to 1.820 ns | flow's final report, top run Q |
+| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.525 ns, 0.568 ns, met | `flat_timing.py`, run ZF with top run Q |
+| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition 43.3 ps (run ZF), top 99.3 ps (top run Q) at typical, met | sign-off `clocks` |
+| fanout | Liberty's limit of 8 | met at both levels | sign-off `electrical`, run ZF and top run Q |
+| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.065% VDD, 0.164% VSS (run ZF); top 0.50% VDD, 0.47% VSS (top run Q); ideal supplies at each level's pins | sign-off `ir` |
+| power | none | partition 53.5 mW (run ZF), top 261.1 mW (top run Q, each partition at its own 53.5 mW) on the workload | sign-off `power` |
+| clock trunks on Metal4/Metal5 at double width | every trunk net | 158 of 821 fail (run ZF), 245 of 467 (top run Q), missed | `check_clock_rule.py` |
 | trunks' Metal4 in the LUT band | reported | 3,844 um, beside 55,411 um of every net's Metal4 in the band (7.0% of its tracks; global route 36.9%) | `check_clock_rule.py`, run ZF |
-| `scan_en` tree within half the shift period | 20 ns | met at both levels | `scan_en_timing.tcl`, run ZF and top run N |
-| routing, LVS, parasitics | clean | clean | sign-off, run ZF and top run N |
-| DRC, antennas | clean | clean (run ZF); top clean, and the strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run N) | sign-off; `strict_antenna.py` |
-| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZF); 9 of 9 (top run N with run ZF) | `scan_shift_sim.py` |
-| every flop on a chain | all | 4,281 of 4,281 (run ZF); 20,474 of 20,474 (top run N) | `check_scan_chains.py` |
-| coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZF); top 99.07% and 97.70% (top run N) | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run ZF); top 29 of 30 and 19 of 20 (top run N) | sign-off `mutants` |
-| no control output unknown after reset | none | none on the RTL and on the netlists of run ZF and top run N | `four_state_sim.py` |
+| `scan_en` tree within half the shift period | 20 ns | met at both levels | `scan_en_timing.tcl`, run ZF and top run Q |
+| routing, LVS, parasitics | clean | clean | sign-off, run ZF and top run Q |
+| DRC, antennas | clean | clean (run ZF); top clean, and the strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run Q) | sign-off; `strict_antenna.py` |
+| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZF); 9 of 9 (top run Q with run ZF) | `scan_shift_sim.py` |
+| every flop on a chain | all | 4,281 of 4,281 (run ZF); 20,474 of 20,474 (top run Q) | `check_scan_chains.py` |
+| coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZF); top 99.07% and 97.70% (top run Q) | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run ZF); top 29 of 30 and 19 of 20 (top run Q) | sign-off `mutants` |
+| no control output unknown after reset | none | none on the RTL and on the netlists of run ZF and top run Q | `four_state_sim.py` |
 
 Proofs that sign-off leaves open: the partition's `rtl` check rests 258 of 14,001 compare
-points (`u_curves.out_data`) on random cycles (run ZF).
+points (`u_curves.out_data`) on random cycles (run ZF), and the top's one
+(`u_solver.u_sequencer.rows[3]`, top run Q).
 
 What is closed:
 
@@ -134,10 +128,11 @@ What is closed:
 - the own checks, each seen failing on a bad input (`runs/own_checks.rst`): floorplan,
   partition clock skew and insertion, clock rule at both levels (its failing input runs
   with the partition's own checks), scan chains traced against the flush, four-state,
-  flat timing, strict antennas, supply shorts, `scan_en` timing
+  flat timing and its named paths, strict antennas, supply shorts, `scan_en` timing, the
+  views' input derate cross-check
 - the hand-off views and reports and their checkers (`make handoff`), with antenna areas in
-  both abstracts, for release 1.0 and for release 1.1's partition; `doc/integration.rst`
-  and `doc/release.rst`
+  both abstracts and the input derate correction in both levels' Liberty views;
+  `doc/integration.rst` and `doc/release.rst`
 
 What is open besides the rows above:
 
@@ -147,9 +142,17 @@ What is open besides the rows above:
   `tests/formal/prove_sequencer.sh` and still counts as a survivor in sign-off, and
   partition mutants 90 and 95 survive, each with its reason in `runs/runs.rst`; the
   hand-off reports list a failing figure as an open item but do not fail on it; no
-  capture mode is constrained
-- the ECO rounds: each of the five still repairs something (`runs/eco_rounds_zf.rst`),
-  and the work that could move ahead of routing has not been moved
+  capture mode is constrained; the top's timing model gives `scan_out[0]` to `scan_out[7]`
+  a clock-to-output that changes between sessions on the same inputs (at the slow corner
+  `scan_out[7]` reads -2.002 ns in most sessions and -0.008 ns in some,
+  `runs/top_views_derate.rst`)
+- top run Q was laid out on partition views that the earlier input derate procedure wrote;
+  the procedure of commit `a808e47` writes the same values to within 0.00001 ns, but a
+  rebuild reads the new files and so does not repeat top run Q bit for bit
+- the ECO rounds: each of the partition's five and the top's first five still repairs
+  something (`runs/eco_rounds_zf.rst`), and the work that could move ahead of routing has
+  not been moved; the top's sixth round buffers stages that the earlier rounds may only
+  resize
 
 ## Using it
 
@@ -172,7 +175,7 @@ Stages of the partition, each redone when the content of its inputs changes:
 `gds`, `views`; `make early-views` writes the partition's abstract and views from
 its tree database. The top's are `top-floorplan`, `top-place`, `top-cts`,
 `top-global-route`, `top-route` (placed and routed on the early views),
-`top-eco` (five rounds on the final views, each followed by the open-net stage),
+`top-eco` (six rounds on the final views, each followed by the open-net stage),
 `top-final`, `top-gds`, `top-antenna` and `top-png`.
 
 `make -j 2 NUM_THREADS=7 TOP_SIGNOFF_JOBS=8 signoff` rebuilds both levels from the committed files,
@@ -183,7 +186,7 @@ wall time to `build/stage_times.txt`, and `scripts/stage_times.py` sums it by st
 `build/` holds every result and is never committed.
 
 `make signoff` ends with a non-zero status while an own check fails, which the
-clock trunk rule and flat timing do today. The release runs (`signoff run --release`) are listed in
+clock trunk rule does today. The release runs (`signoff run --release`) are listed in
 `doc/release.rst`.
 
 The wall time of a rebuild on this 15-core machine, from the first synthesis, has ranged

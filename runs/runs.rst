@@ -331,6 +331,17 @@ macros.
      -
      -
      - :doc:`trunk_reroute_zg`
+   * - ZH
+     - trial on run ZF's main route: the trunks alone routed again on Metal4-Metal5, pins
+       reached by via stacks
+     -
+     -
+     -
+     -
+     - 394 (router, stalled); trunk rule 0 of 467 fail; not kept
+     -
+     -
+     - :doc:`trunk_access_zh`
 
 Top runs
 --------

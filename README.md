@@ -69,7 +69,10 @@ What does not pass (the row of `signoff/pending`):
   Metal4 track from a pin with a Metal2 or Metal3 jog past the 2 um reach, and some short
   nets between neighbouring cells run on Metal2 and Metal3 alone, off their Metal4 and
   Metal5 guides, which the detailed router treats as soft (`runs/trunk_census_zf.txt`,
-  `runs/tree_trial_ze.rst`, `runs/trunk_reroute_zg.rst`, `runs/top_fix_q.rst`).
+  `runs/tree_trial_ze.rst`, `runs/trunk_reroute_zg.rst`, `runs/top_fix_q.rst`). In
+  trial ZH the partition's trunks, routed again alone on Metal4 and Metal5 with via
+  stacks down to their pins, all keep the rule, but the router stalls at 394 violations
+  around the stacks, so the idea is not in the flow (`runs/trunk_access_zh.rst`).
 
 The worst paths of each level and of flat timing for release 1.0 are in
 `runs/worst_paths.txt`; those of release 1.1 are in the sign-off records and the flat

@@ -52,10 +52,12 @@ that.
 The clock trunk rule belongs to the 15-year service grade. Clock nets above the
 leaf buffers switch every cycle for the whole service life, so they must run on
 Metal4 and Metal5 at double width, and only the pin access within 2 um of a pin
-shape may use a lower layer or the default width. Six attempts have each moved the
+shape may use a lower layer or the default width. Seven attempts have each moved the
 count, and the failing nets that remain reach their Metal4 track from a pin with a
 short jog on Metal2 or Metal3 that runs past the 2 um reach, or run on Metal2 and
-Metal3 alone between neighbouring cells (``runs/trunk_census_zf.txt``).
+Metal3 alone between neighbouring cells (``runs/trunk_census_zf.txt``). Routed alone on Metal4 and Metal5 with via stacks
+to their pins, every trunk keeps the rule, but the router left 394 violations
+(``runs/trunk_access_zh.rst``).
 
 Release 1.0, below, was the first release whose two levels both pass ``signoff``.
 Its top, top run M, was built on run ZB's partition, so it is not a top for run ZF.

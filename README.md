@@ -61,11 +61,12 @@ What does not pass (the row of `signoff/pending`):
 - The clock trunk rule fails on 158 of run ZF's 821 trunk nets and on 245 of top run Q's
   467. The rule is the plan's revised one: clock nets above the leaf buffers on Metal4 and
   Metal5 at double width, Metal4 allowed in the LUT band, and only wire within 2 um of a
-  pin shape off those layers or narrow. Six attempts have moved the count, three of them in
+  pin shape off those layers or narrow. Seven attempts have moved the count, three of them in
   the flow (the guides clipped before every ECO reroute, the top's hub nets at double
   width, and the rule on nets that the fifth top round leaves driving tree cells only) and
-  three as trials that were not kept (the tree without short trunk nets, the trunks routed
-  again alone, and the balance delay in a driver's size). The nets that fail reach their
+  four as trials that were not kept (the tree without short trunk nets, the trunks routed
+  again alone, the balance delay in a driver's size, and the trunks alone on Metal4 and
+  Metal5). The nets that fail reach their
   Metal4 track from a pin with a Metal2 or Metal3 jog past the 2 um reach, and some short
   nets between neighbouring cells run on Metal2 and Metal3 alone, off their Metal4 and
   Metal5 guides, which the detailed router treats as soft (`runs/trunk_census_zf.txt`,

@@ -238,7 +238,9 @@ T2's fix was tried on its own (trial ZE) and did not lower the count.
        buffers set apart from their drivers, 101 of 624 trunk nets failed at
        the route against 89 of 467. The failing nets span several gcells and
        fail by a short Metal3 jog at a pin, so the row stays open with the
-       trunk rule in ``signoff/pending``
+       trunk rule in ``signoff/pending``. Trial ZH (``runs/trunk_access_zh.rst``)
+       routed the trunks alone on Metal4 and Metal5 with via stacks to the pins:
+       no trunk failed, but 394 routing violations around the stacks stayed
      - open
    * - T3
      - The top's hub nets are routed at default width (``flow/top_route.tcl``,

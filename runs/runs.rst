@@ -342,6 +342,17 @@ macros.
      -
      -
      - :doc:`trunk_access_zh`
+   * - ZI
+     - trial on ZH's first pass: the 134 trunks in its markers routed again on Metal1-Metal5
+     -
+     -
+     -
+     -
+     - 0 (router); trunk rule 79 of 467 fail; after two short rounds 13 violations and 55 of 467 fail;
+       not kept
+     -
+     -
+     - :doc:`trunk_access_zh`
 
 Top runs
 --------

@@ -116,3 +116,106 @@ Settings of the runs (``6_1_route.odb`` of run ZF, ``NUM_THREADS=2``)::
   ZH-b  set_routing_layers -signal Metal4-Metal5; detailed_route -via_access_layer Metal1
   ZH-c  set_routing_layers -signal Metal4-Metal5; detailed_route -via_access_layer Metal1 -droute_end_iter 2
         set_routing_layers -signal Metal1-Metal5; detailed_route -droute_end_iter 9
+
+Trial ZI: marker trunks routed again on every layer
+---------------------------------------------------
+
+Trial ZI starts from ZH-c's first pass, whose 333 clean trunks already keep the rule, and asks
+whether routing only the trunks in its markers again, this time on Metal1-Metal5 with planar
+access, clears the 394 violations. The session is ``scripts/trunk_access_trial.tcl`` with
+``TRIAL_MARKERS`` set to the first pass's DRC report. The script takes every ``net:`` name from
+the report's ``srcs:`` lines, and of those only the 134 trunk nets lose their wires. The other
+173 nets in the markers and the 333 clean trunks keep theirs. Then it runs a plain
+``detailed_route`` on Metal1-Metal5. The names are taken with their backslashes, because
+``findNet`` needs them. Read as a Tcl list, as the cleanup passes of ``flow/top_eco.tcl`` read
+them, the escapes are dropped and 79 of the 134 trunks are not found. The figures below come
+from the script as committed. A run of the same script before the commit gave the same wires
+on every net, in 544 s instead of 530 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layers and nets routed
+     - Failing trunk nets
+     - Routing violations
+     - Wall time
+     - Non-trunk nets changed
+   * - ZF, ``6_1_route.odb`` as built
+     - Metal1-Metal5, every net
+     - 89 of 467
+     - 0
+     - 21.8 min (whole stage)
+     - reference
+   * - ZH-c, first pass (ZI's input)
+     - Metal4-Metal5, all 467 trunks
+     - 0 of 467
+     - 394
+     - 16.2 min, 2 threads
+     - 0 of 39,605
+   * - ZI-a
+     - Metal1-Metal5, the 134 trunks in ZH-c's markers
+     - 79 of 467
+     - 0 (390, 96, 94, 5, 0 after iterations 0 to 4)
+     - 8.8 min, 3 threads
+     - 3 of 39,605
+   * - ZI-b, first round
+     - as ZI-a, ``-droute_end_iter 2``
+     - 44 of 467
+     - 94 (390, 96, 94)
+     - 9.0 min, 3 threads
+     - 0 of 39,605
+   * - ZI-b, second round
+     - Metal1-Metal5, the 49 trunks in the first round's markers, ``-droute_end_iter 2``
+     - 55 of 467
+     - 13 (132, 13, 13)
+     - 9.3 min, 3 threads
+     - 0 of 39,605
+
+In ZI-a the router clears the markers in five iterations, but the rule is nearly back where
+run ZF had it. Of the 79 failing nets, 46 are among the 134 that were routed again, and
+these took planar Metal2 and Metal3 to their pins once they could. The other 33 come from
+the 333 trunks that kept their wires. The router changed the wires of 44 of those, and every
+one of the 33 is among them. The failing trunks also carry more off-layer wire than in run
+ZF (1,388 um in all against 379 um, median 4.3 um against 1.4 um per failing net), and only
+36 of the 79 also fail in run ZF. Three non-trunk nets changed as well. Two of them
+(``u_regs/_0531_`` and ``u_regs/net20975``) moved wire from Metal5 to Metal3, and the third,
+a clock net without the trunk rule, has the same lengths and via count but different
+shapes. ``u_regs/net20975`` now has the one antenna violation of the session (at
+``u_regs/_3891_/A1``), where ZH-c had none.
+
+ZI-b stops after iteration 2 to see what the last two iterations did. They are the router's
+"guides tiles" iterations. Up to iteration 2 only the 134 trunks changed, no other net, and
+44 of them fail. The 94 markers left are spacing on Metal4 (60) and Metal5 (33) and one
+Metal4 short, on 52 nets of which 49 are trunks. So it is the last two iterations that clear
+those markers by moving 44 kept trunks and three other nets, and that adds 35 failing
+trunks. The second round of ZI-b routes those 49 trunks again and leaves 13 markers (12 of
+them Metal5 spacing) on 13 nets, 11 of them trunks. Its count does converge, from 394 to 94
+to 13, but the failing trunks climb from 0 to 44 to 55 on the way, 12 new failures against
+one net repaired. Again no other net changed.
+
+The report and the rule on ZI-a's database::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  trial: first pass on Metal1-Metal5, 0 routing violations, 530 s
+  trial: 0 routing violations, 1 antenna violations
+  clock rule: 79 of 467 trunk nets fail
+  clock rule: FAIL
+
+The hybrid does not clean up. On Metal1-Metal5 the router clears the stacks' markers by
+giving trunks back the Metal2 and Metal3 jogs that trial ZH removed, on the trunks it routes
+again and on kept trunks it moves in repair. The fewer markers are left, the more trunks
+fail (0, 44, 55 and 79 at 394, 94, 13 and 0 markers). So neither ZI-a nor ZI-b reaches both
+0 violations and 0 failing trunks, and ZI-a with 0 violations is only 10 failing nets better
+than run ZF. Nothing is written into ``flow/``. ZI-a needed no second round, because its
+first ended at 0 violations. The wall times depend on the load beside the runs (ZI-b's three
+iterations took longer than ZI-a's five), so they are not compared. No database of ZI got a
+timing or sign-off check. The non-trunk comparison is against ``6_1_route.odb`` with the
+same scratch script as ZH.
+
+Settings of the runs (``NUM_THREADS=3``, ``TRIAL_LAYERS=Metal1-Metal5``)::
+
+  ZI-a  TRIAL_IN, TRIAL_MARKERS: ZH-c's first-pass database and DRC report
+        set_routing_layers -signal Metal1-Metal5; detailed_route
+  ZI-b  as ZI-a, TRIAL_ARGS=-droute_end_iter 2
+        second round: TRIAL_IN, TRIAL_MARKERS: the first round's database and DRC report

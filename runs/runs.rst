@@ -521,6 +521,15 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0
      - 0 (router); trunk rule 245 of 467 fail, none narrow; flat skew 0.568 ns
      - :doc:`top_fix_q`
+   * - R
+     - release 1.1 rebuild of commit ``59f99cb`` on run ZF (repeated byte for byte), in one
+       pass of ``make signoff``, with the sixth ECO round
+     - +0.070 (sign-off); flat +0.022 in the partition
+     - 0
+     - +0.056 fast (sign-off)
+     - 0
+     - 0; SIGNOFF PASS, plain and ``--release``; trunk rule 238 of 456 fail; flat skew 0.422 ns
+     - :doc:`rebuild_zf_r`, ``signoff_top_r.txt``, ``signoff_top_r_release.txt``
 
 Surviving mutants
 -----------------

@@ -198,8 +198,8 @@ Release 1.0 misses the clock trunk rule on 336 of run ZB's 829 trunk nets and on
 218 of top run M's 419, and trial ZC, which clips the trunk guides before every
 ECO reroute, still leaves 212 of 821 (``runs/trunk_guides_zc.txt``). The causes
 that remain are listed here in the same form. A net can fail in more than one
-way, so the counts add up to more than 212. The release 1.1 rebuild (run ZF and
-top run N) carries the fixes of T1 and T3 and the guide clipping of trial ZC.
+way, so the counts add up to more than 212. The release 1.1 rebuilds (run ZF with
+top runs N and R) carry the fixes of T1 and T3 and the guide clipping of trial ZC.
 T2's fix was tried on its own (trial ZE) and did not lower the count.
 
 .. list-table::
@@ -255,6 +255,6 @@ T2's fix was tried on its own (trial ZE) and did not lower the count.
        After the ECO rounds 11 leaf nets whose registers the fifth round
        moved onto isolation buffers drove only buffers and were narrow
        (``runs/rebuild_zf_n.rst``). The sixth round gives such nets the rule
-       and routes them again, and top run Q has no narrow trunk net
+       and routes them again, and top runs Q and R have no narrow trunk net
        (``runs/top_fix_q.rst``)
      - closed

@@ -57,8 +57,8 @@ because it took the worst of ``scan_en``'s two clocks (``clk`` 2.767 ns against
 ``ring_clk`` 4.003 ns of setup at the slow corner, ``runs/handoff_summary_zf_n.txt``).
 Matched by clock, it wrote all three views from copies of top run N's data and
 moved 1702 values at each corner, setup by 0.02 to 0.41 ns and hold by 0.04 to
-0.34 ns (``runs/top_views_derate.rst``). The hand-off of run ZF and top run Q then
-wrote them (``runs/handoff_summary_zf_q.txt``).
+0.34 ns (``runs/top_views_derate.rst``). The release 1.1 rebuild wrote them for
+top run R (``runs/handoff_summary_zf_r.txt``).
 Run by ``flow/top_views.tcl`` on the partition's tree database (4_cts, commit
 ``8ec3231``) in place of a top, the correction moved all 297 input values, setup by
 0.04 to 0.20 ns and hold by 0.11 to 0.15 ns. A value that the paths without derates
@@ -280,7 +280,8 @@ is a newer revision and reads the paths slower, so the chip should time
 over run ZF with top run N (``flat_timing.py`` and
 ``flat_timing.py --cell-liberty kit``) gives these figures in ``func`` at the
 slow corner. Top run N is the top before the sixth ECO round, and the kit's
-Liberty was not run on top run Q, whose platform figures are in the README.
+Liberty was not run on release 1.1's top run R, whose platform figures are in
+the README.
 
 .. csv-table::
    :header: "Paths", "Platform's copy (ns)", "Kit's Liberty (ns)"
@@ -308,11 +309,11 @@ The current list is kept in the status section of ``README.md`` and in
 * ``scan_en`` is timed against half the 40 ns shift period. Its tree in the top
   takes about 3 ns from the port to the partitions' pins, so ``scan_en`` must
   not change within one functional period of a capture edge.
-* Flat timing over release 1.1 (run ZF with top run Q) meets setup with
+* Flat timing over release 1.1 (run ZF with top run R) meets setup with
   0.022 ns to spare, on the partition's LUT interpolator. With the kit's own
   cell Liberty the partition's paths miss (the table above, on top run N).
 * The clock trunk rule of the 15-year service grade is missed on 158 of the
-  partition's 821 trunk nets (run ZF) and on 245 of the top's 467 (top run Q),
+  partition's 821 trunk nets (run ZF) and on 238 of the top's 456 (top run R),
   so release 1.1 is not signed off (:doc:`release`). Skew and clock pin slew
   meet their limits at both levels.
 * The top's timing model gives ``scan_out[0]`` to ``scan_out[7]`` a

@@ -1,14 +1,16 @@
 Release 1.1
 ===========
 
-Release 1.1 is run ZF with top run Q. Run ZF and top run N come from the rebuild of both
-levels from commit ``eeaaaea`` by ``make signoff`` in a clean clone, with commit
-``87a8196`` taken in after the top's first ECO round stopped (``runs/rebuild_zf_n.rst``).
-Top run N missed setup on the solver and the fanout limit on two ``ring_clk`` buffers. Top
-run Q is top run N with a sixth top ECO round (commit ``9a51b58``, ``flow/top_fix.tcl``),
-which buffers the one-size stages of the failing paths, splits the clock buffers over the
-fanout limit and gives the trunk rule to the nets that the fifth round leaves narrow
-(``runs/top_fix_q.rst``).
+Release 1.1 is the rebuild of both levels by ``make signoff`` in a clean clone of commit
+``59f99cb``, in one pass with no stop (``runs/rebuild_zf_r.rst``). Its partition is run ZF,
+which the rebuild repeated byte for byte, and its top is top run R. The release's first
+rebuild, of commit ``eeaaaea`` (``runs/rebuild_zf_n.rst``), gave run ZF with top run N,
+which missed setup on the solver and the fanout limit on two ``ring_clk`` buffers. Commit
+``9a51b58`` added a sixth top ECO round (``flow/top_fix.tcl``), which buffers the one-size
+stages of the failing paths, splits the clock buffers over the fanout limit and gives the
+trunk rule to the nets that the fifth round leaves narrow. Run on top run N's database it
+gave top run Q (``runs/top_fix_q.rst``), and the rebuild of ``59f99cb`` then gave top run R
+from scratch.
 
 Release 1.1 carries the review's fixes: the trunk rule as the plan now states it and its
 check, the trunks' guides clipped before every ECO reroute in the partition, the top's hub
@@ -16,8 +18,8 @@ nets at double width, the top's scan chains in placement order, antenna areas in
 abstracts, the derate correction in the top's Liberty views (matched by clock since commit
 ``a808e47``, ``runs/top_views_derate.rst``), and the ring station's FIFO read mux.
 
-Release 1.1 is not signed off. Both levels pass ``signoff``, and the clock trunk rule
-fails among the own checks.
+Release 1.1 is not signed off. Both levels pass ``signoff`` in the one clean ``make
+signoff``, and every own check passes but the clock trunk rule.
 
 .. list-table::
    :header-rows: 1
@@ -26,37 +28,42 @@ fails among the own checks.
      - ``signoff run``
      - ``signoff run --release``
    * - ``cmc_corr``, run ZF
-     - SIGNOFF PASS, 28 checks (``runs/signoff_corr_zf.txt``)
-     - SIGNOFF PASS, 29 checks (``runs/signoff_corr_zf_release.txt``)
+     - SIGNOFF PASS, 28 checks (``runs/signoff_corr_zf_rebuild_r.txt``)
+     - SIGNOFF PASS, 29 checks (``runs/signoff_corr_zf_rebuild_r_release.txt``)
+   * - ``cmc_top``, top run R
+     - SIGNOFF PASS, 29 checks, setup +0.070 ns and hold +0.056 ns
+       (``runs/signoff_top_r.txt``)
+     - SIGNOFF PASS, 30 checks (``runs/signoff_top_r_release.txt``)
    * - ``cmc_top``, top run Q
-     - SIGNOFF PASS, 30 checks, setup +0.042 ns and hold +0.052 ns
-       (``runs/signoff_top_q.txt``)
+     - SIGNOFF PASS, 30 checks (``runs/signoff_top_q.txt``)
      - not run
-   * - ``cmc_top``, top run N (before the sixth round)
+   * - ``cmc_top``, top run N
      - fails ``slack`` (setup -0.738 ns on 43 solver endpoints) and
        ``electrical`` (two ``ring_clk`` buffers at a fanout of 16)
        (``runs/signoff_top_n.txt``)
      - not run
 
-The partition's own checks pass except the trunk rule (158 of 821 trunk nets fail,
-``runs/own_checks_zf_n.txt``). The top's pass except the trunk rule (245 of 467), and
-flat timing passes 8 of 8 sessions (``runs/own_checks_zf_q.txt``). The hand-off wrote
-every view of both levels, the top's Liberty at all three corners among them, and its
-view check passes 31 checks (``runs/handoff_summary_zf_q.txt``). The trunk rule stands in
-``signoff/pending`` with its figures and cause.
+In the clean clone, which lies outside the folder of the locked limits, every run reads
+``lock`` as not applicable, so the counts of top run R are one lower than top run Q's.
+``signoff lock`` passes in the working copy.
 
-Top run Q is not the product of one clean ``make signoff``: its sixth round ran on top run
-N's database after the rebuild. A clean rebuild of commit ``59f99cb`` was started to give
-that.
+The own checks of the rebuild pass except the trunk rule, which fails on 158 of the
+partition's 821 trunk nets and on 238 of the top's 456 (``runs/own_checks_zf_r.txt``). Flat
+timing passes 8 of 8 sessions. The hand-off wrote every view of both levels, the top's
+Liberty at all three corners among them, and its view check passes 31 checks
+(``runs/handoff_summary_zf_r.txt``). The trunk rule stands in ``signoff/pending`` with its
+figures and cause.
 
 The clock trunk rule belongs to the 15-year service grade. Clock nets above the
 leaf buffers switch every cycle for the whole service life, so they must run on
 Metal4 and Metal5 at double width, and only the pin access within 2 um of a pin
-shape may use a lower layer or the default width. Seven attempts have each moved the
-count, and the failing nets that remain reach their Metal4 track from a pin with a
-short jog on Metal2 or Metal3 that runs past the 2 um reach, or run on Metal2 and
-Metal3 alone between neighbouring cells (``runs/trunk_census_zf.txt``). Routed alone on Metal4 and Metal5 with via stacks
-to their pins, every trunk keeps the rule, but the router left 394 violations
+shape may use a lower layer or the default width. Eight attempts have each moved
+the count, and the failing nets that remain reach their Metal4 track from a pin
+with a short jog on Metal2 or Metal3 that runs past the 2 um reach, or run on
+Metal2 and Metal3 alone between neighbouring cells (``runs/trunk_census_zf.txt``).
+Routed alone on Metal4 and Metal5 with via stacks to their pins, every trunk keeps
+the rule, but the router left 394 violations, and routing the trunks in those
+markers again on every layer cleared them while 79 trunks failed again
 (``runs/trunk_access_zh.rst``).
 
 Release 1.0, below, was the first release whose two levels both pass ``signoff``.
@@ -128,14 +135,13 @@ Rebuilding
 
 Either release is rebuilt from the committed files with the tools that the README
 names and the IHP SG13G2 kit in ``$PDK_ROOT``, release 1.1 from commit
-``59f99cb`` (with the sixth top round) and release 1.0 from ``88071dc``::
+``59f99cb`` and release 1.0 from ``88071dc``::
 
     git checkout 59f99cb
     make -j 2 NUM_THREADS=7 TOP_SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record signoff
 
 On this 15-core machine release 1.0 took 4.0 hours (``runs/rebuild_zb_m_times.txt``),
-and release 1.1's run ZF and top run N reached the top's GDS after 2.7 hours, with a
-stop of 23 minutes in that span (``runs/rebuild_zf_n_times.txt``).
+and release 1.1 took 3.5 hours, 2.3 of them to the top's GDS (``runs/rebuild_zf_r_times.txt``).
 It writes both levels' layouts, the sign-off reports into ``build/signoff/``, the
 own checks' logs into ``build/own_checks/`` and the hand-off views and reports
 into ``build/handoff/`` (:doc:`integration`). ``make signoff`` ends with a

@@ -12,7 +12,7 @@ through. The core clock is 137.5 MHz.
 
 ![cmc_top as laid out](runs/cmc_top_final.png)
 
-`cmc_top` from its GDS (top run Q, on the partition of run ZF), TopMetal1 and TopMetal2
+`cmc_top` from its GDS (top run R, on the partition of run ZF), TopMetal1 and TopMetal2
 left out: the four partitions in two rows with their 20 SRAMs, `u_corr1` and `u_corr3`
 mirrored, the spine between the rows with the solver, the register ring station and the
 bus stages, and margins at the die edges. The partition alone is in
@@ -20,60 +20,64 @@ bus stages, and margins at the die edges. The partition alone is in
 
 ## Status
 
-Release 1.1 (`doc/release.rst`) is run ZF with top run Q. Run ZF and top run N come from
-the rebuild of both levels by `make signoff` in a clean clone of commit `eeaaaea`, which
-took in commit `87a8196` after the top's first ECO round stopped (`runs/rebuild_zf_n.rst`).
-Top run Q is top run N with the sixth top ECO round of commit `9a51b58` (`flow/top_fix.tcl`,
-`runs/top_fix_q.rst`), run from top run N's fifth round with every earlier stage kept by
-its digest. Every figure below comes from run ZF or top run Q unless its row names another
-run, and the documents and records of commit `516d8a7` give them.
+Release 1.1 (`doc/release.rst`) is the rebuild of both levels by `make signoff` in a clean
+clone of commit `59f99cb`, in one pass with no stop (`runs/rebuild_zf_r.rst`). Its
+partition is run ZF, which the rebuild repeated byte for byte, and its top is top run R.
+Every figure below comes from that rebuild unless its row names another run. The records
+of the earlier tops of release 1.1 stay in `runs/`: top run N failed setup and the fanout
+limit, and top run Q was top run N with the sixth top ECO round that commit `9a51b58` added
+(`runs/top_fix_q.rst`).
 
 **The design is not signed off.** The statement of work counts it signed off when one
 clean `make signoff` gives SIGNOFF PASS at every level and the project's own checks pass.
-Both levels of release 1.1 pass `signoff`, but the clock trunk rule fails among the own
-checks at both levels, and top run Q is not the product of one clean `make signoff`. A
-clean rebuild of commit `59f99cb`, which has the sixth round, was started and is recorded
-when it ends. The trunk rule is the one row of `signoff/pending`.
+The rebuild of `59f99cb` gives SIGNOFF PASS at both levels, and every own check passes but
+the clock trunk rule, which fails at both levels. That rule is the one row of
+`signoff/pending`.
 
 What passes:
 
 - The partition, run ZF: `signoff run` SIGNOFF PASS with 28 checks and `--release` with
-  29, DRC and LVS among them (`runs/signoff_corr_zf.txt`, `runs/signoff_corr_zf_release.txt`).
-  Its own checks pass except the trunk rule: floorplan, clock skew 0.173 ns and insertion
-  2.002 to 2.175 ns (budgets 0.25 and 2.8 ns), every flop on a chain, the scan shift of
-  all 8 chains, the `scan_en` tree, the four-state reset simulation and the clock rule
-  check's own failing input (`runs/own_checks_zf_n.txt`).
-- The top, top run Q on run ZF's views: `signoff run` SIGNOFF PASS with 30 checks, DRC,
-  LVS, antennas (with the partition's antenna areas), clocks, IR and power among them
-  (`runs/signoff_top_q.txt`). `--release` was not run on it.
+  29, DRC and LVS among them (`runs/signoff_corr_zf_rebuild_r.txt`,
+  `runs/signoff_corr_zf_rebuild_r_release.txt`). Its own checks pass except the trunk
+  rule: floorplan, clock skew 0.173 ns and insertion 2.002 to 2.175 ns (budgets 0.25 and
+  2.8 ns), every flop on a chain, the scan shift of all 8 chains, the `scan_en` tree, the
+  four-state reset simulation and the clock rule check's own failing input
+  (`runs/own_checks_zf_r.txt`).
+- The top, top run R on run ZF's views: `signoff run` SIGNOFF PASS with 29 checks, DRC,
+  LVS, antennas (with the partition's antenna areas), clocks, IR and power among them, and
+  `--release` with 30 (`runs/signoff_top_r.txt`, `runs/signoff_top_r_release.txt`). The
+  clone lies outside the folder of the locked limits, so `lock` reads "not applicable"
+  there. `signoff lock` passes in the working copy.
 - The top's own checks: floorplan, every flop on a chain (20,474), the scan shift of all 9
   chains, the `scan_en` tree, flat timing over both levels (8 of 8 sessions), the strict
-  antenna deck (18 ratios within the 220 that may stand, none over) and the four-state reset simulation of both netlists
-  (`runs/own_checks_zf_q.txt`).
-- The hand-off (`make handoff`) of run ZF and top run Q, with the top's Liberty views now
-  written with the input derate correction, and `check_views.py` passing 31 checks
-  (`runs/handoff_summary_zf_q.txt`, `runs/top_views_derate.rst`).
-- CI (`make ci`) on clean clones of commits `eeaaaea`, `87a8196` and `9e3cd20` with an
-  empty HOME: 7 of 7 steps pass (`runs/ci_runs.txt`). Later runs are listed there.
+  antenna deck (28 ratios within the 220 that may stand, none over) and the four-state
+  reset simulation of both netlists (`runs/own_checks_zf_r.txt`).
+- The hand-off (`make handoff`), with the top's Liberty views written with the input derate
+  correction and `check_views.py` passing 31 checks (`runs/handoff_summary_zf_r.txt`,
+  `runs/top_views_derate.rst`).
+- CI (`make ci`) on clean clones with an empty HOME, the last of commit `0741a32`: 7 of 7
+  steps pass (`runs/ci_runs.txt`). The commits after it change only documents, records
+  and the trial script `scripts/trunk_access_trial.tcl`, which no stage reads.
 
 What does not pass (the row of `signoff/pending`):
 
-- The clock trunk rule fails on 158 of run ZF's 821 trunk nets and on 245 of top run Q's
-  467. The rule is the plan's revised one: clock nets above the leaf buffers on Metal4 and
+- The clock trunk rule fails on 158 of run ZF's 821 trunk nets and on 238 of top run R's
+  456. The rule is the plan's revised one: clock nets above the leaf buffers on Metal4 and
   Metal5 at double width, Metal4 allowed in the LUT band, and only wire within 2 um of a
-  pin shape off those layers or narrow. Seven attempts have moved the count, three of them in
-  the flow (the guides clipped before every ECO reroute, the top's hub nets at double
+  pin shape off those layers or narrow. Eight attempts have moved the count, three of them
+  in the flow (the guides clipped before every ECO reroute, the top's hub nets at double
   width, and the rule on nets that the fifth top round leaves driving tree cells only) and
-  four as trials that were not kept (the tree without short trunk nets, the trunks routed
-  again alone, the balance delay in a driver's size, and the trunks alone on Metal4 and
-  Metal5). The nets that fail reach their
+  five as trials that were not kept (the tree without short trunk nets, the trunks routed
+  again alone, the balance delay in a driver's size, the trunks alone on Metal4 and Metal5,
+  and those trunks' markers routed again on every layer). The nets that fail reach their
   Metal4 track from a pin with a Metal2 or Metal3 jog past the 2 um reach, and some short
   nets between neighbouring cells run on Metal2 and Metal3 alone, off their Metal4 and
   Metal5 guides, which the detailed router treats as soft (`runs/trunk_census_zf.txt`,
-  `runs/tree_trial_ze.rst`, `runs/trunk_reroute_zg.rst`, `runs/top_fix_q.rst`). In
-  trial ZH the partition's trunks, routed again alone on Metal4 and Metal5 with via
-  stacks down to their pins, all keep the rule, but the router stalls at 394 violations
-  around the stacks, so the idea is not in the flow (`runs/trunk_access_zh.rst`).
+  `runs/tree_trial_ze.rst`, `runs/trunk_reroute_zg.rst`, `runs/top_fix_q.rst`). In trial
+  ZH the partition's trunks, routed again alone on Metal4 and Metal5 with via stacks down
+  to their pins, all keep the rule, but the router stalls at 394 violations around the
+  stacks, and in trial ZI routing those trunks again on every layer clears the violations
+  but 79 trunks fail again (`runs/trunk_access_zh.rst`).
 
 The worst paths of each level and of flat timing for release 1.0 are in
 `runs/worst_paths.txt`; those of release 1.1 are in the sign-off records and the flat
@@ -83,39 +87,39 @@ timing logs, with the named paths of the statement of work below.
 |---|---|---|---|
 | core clock, slow corner, aged, `cmc_corr` routed and extracted | 7.272 ns (137.5 MHz) | setup +0.022 ns, met | sign-off, run ZF |
 | same, fresh | 7.272 ns | +0.275 ns, met | sign-off, run ZF |
-| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | +0.042 ns, met; fresh +0.328 ns | sign-off, top run Q |
-| same, flat over both levels | 7.272 ns | +0.022 ns (`func`, slow, in the partition), met; 8 of 8 sessions | `flat_timing.py`, run ZF with top run Q |
-| hold at the fast corner, aged and fresh | met | partition +0.039 ns (run ZF), top +0.052 ns (sign-off, top run Q); flat +0.037 ns | sign-off; `flat_timing.py` |
-| paths that set the clock, flat, `func` slow | met | solver accumulate +0.720 ns, conditioning shift +1.824 ns, LUT interpolator +0.022 ns, matrix multipliers +0.159 ns, top to partitions +0.270 ns, partitions to top +0.389 ns | `flat_timing.py`, run ZF with top run Q |
-| same, with the kit's own cell Liberty | met | +0.542, +1.706, -0.231, -0.114, +0.143 and +0.262 ns; worst -0.892 ns on 377 endpoints | `flat_timing.py --cell-liberty kit`, run ZF with top run N |
-| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run Q |
-| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run Q |
+| core clock, `cmc_top` on the partition's views, aged | 7.272 ns | +0.070 ns, met; fresh +0.355 ns | sign-off, top run R |
+| same, flat over both levels | 7.272 ns | +0.022 ns (`func`, slow, in the partition), met; 8 of 8 sessions | `flat_timing.py`, run ZF with top run R |
+| hold at the fast corner, aged and fresh | met | partition +0.039 ns (run ZF), top +0.056 ns (sign-off, top run R); flat +0.037 ns | sign-off; `flat_timing.py` |
+| paths that set the clock, flat, `func` slow | met | solver accumulate +0.639 ns, conditioning shift +1.312 ns, LUT interpolator +0.022 ns, matrix multipliers +0.159 ns, top to partitions +0.344 ns, partitions to top +0.477 ns | `flat_timing.py`, run ZF with top run R |
+| same, with the kit's own cell Liberty | met | +0.542, +1.706, -0.231, -0.114, +0.143 and +0.262 ns; worst -0.892 ns on 377 endpoints | `flat_timing.py --cell-liberty kit`, run ZF with top run N (not run on top run R) |
+| pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run R |
+| four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run R |
 | partition die area | 1,812,100 um2 | 1,812,063 um2, die 1647.36 x 1099.98 um | sign-off `goals`, run ZF |
 | partition utilisation | 52% | 51.9% at global placement, 58.3% routed (fill left out) | `check_floorplan.py` and sign-off, run ZF |
-| top die area | 10,034,100 um2 | 10,034,031 um2, die 3523.68 x 2847.60 um | sign-off `goals`, top run Q |
+| top die area | 10,034,100 um2 | 10,034,031 um2, die 3523.68 x 2847.60 um | sign-off `goals`, top run R |
 | partition cells | planned 33,000 | 32,545 synthesised | sign-off `size`, run ZF |
 | partition insertion delay (budget 2.8 of 5.1 ns) | 2.8 ns | 2.002 to 2.175 ns | `check_corr_clock.tcl`, run ZF |
 | partition skew (budget 0.25 of 0.6 ns) | 0.25 ns | 0.173 ns, met | `check_corr_clock.tcl`, run ZF |
-| top insertion to the partition pins | 2.3 ns | 1.551 to 1.820 ns | flow's final report, top run Q |
-| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.525 ns, 0.568 ns, met | `flat_timing.py`, run ZF with top run Q |
-| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition 43.3 ps (run ZF), top 99.3 ps (top run Q) at typical, met | sign-off `clocks` |
-| fanout | Liberty's limit of 8 | met at both levels | sign-off `electrical`, run ZF and top run Q |
-| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.065% VDD, 0.164% VSS (run ZF); top 0.50% VDD, 0.47% VSS (top run Q); ideal supplies at each level's pins | sign-off `ir` |
-| power | none | partition 53.5 mW (run ZF), top 261.1 mW (top run Q, each partition at its own 53.5 mW) on the workload | sign-off `power` |
-| clock trunks on Metal4/Metal5 at double width | every trunk net | 158 of 821 fail (run ZF), 245 of 467 (top run Q), missed | `check_clock_rule.py` |
+| top insertion to the partition pins | 2.3 ns | 1.374 to 1.599 ns | flow's final report, top run R |
+| flat insertion and skew over every `clk` register | 5.1 ns, 0.6 ns | 3.324 ns, 0.422 ns, met | `flat_timing.py`, run ZF with top run R |
+| clock transition at the pins | 0.5 ns, and 150 ps at typical in sign-off | partition 43.3 ps (run ZF), top 73.0 ps (top run R) at typical, met | sign-off `clocks` |
+| fanout | Liberty's limit of 8 | met at both levels | sign-off `electrical`, run ZF and top run R |
+| static IR drop, sum of the levels | 3% (2% partition, 1% top) | partition 0.065% VDD, 0.164% VSS (run ZF); top 0.50% VDD, 0.47% VSS (top run R); ideal supplies at each level's pins | sign-off `ir` |
+| power | none | partition 53.5 mW (run ZF), top 260.8 mW (top run R, each partition at its own 53.5 mW) on the workload | sign-off `power` |
+| clock trunks on Metal4/Metal5 at double width | every trunk net | 158 of 821 fail (run ZF), 238 of 456 (top run R), missed | `check_clock_rule.py` |
 | trunks' Metal4 in the LUT band | reported | 3,844 um, beside 55,411 um of every net's Metal4 in the band (7.0% of its tracks; global route 36.9%) | `check_clock_rule.py`, run ZF |
-| `scan_en` tree within half the shift period | 20 ns | met at both levels | `scan_en_timing.tcl`, run ZF and top run Q |
-| routing, LVS, parasitics | clean | clean | sign-off, run ZF and top run Q |
-| DRC, antennas | clean | clean (run ZF); top clean, and the strict antenna deck finds 18 ratios within the 220 that may stand and none over (top run Q) | sign-off; `strict_antenna.py` |
-| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZF); 9 of 9 (top run Q with run ZF) | `scan_shift_sim.py` |
-| every flop on a chain | all | 4,281 of 4,281 (run ZF); 20,474 of 20,474 (top run Q) | `check_scan_chains.py` |
-| coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZF); top 99.07% and 97.70% (top run Q) | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run ZF); top 29 of 30 and 19 of 20 (top run Q) | sign-off `mutants` |
-| no control output unknown after reset | none | none on the RTL and on the netlists of run ZF and top run Q | `four_state_sim.py` |
+| `scan_en` tree within half the shift period | 20 ns | met at both levels | `scan_en_timing.tcl`, run ZF and top run R |
+| routing, LVS, parasitics | clean | clean | sign-off, run ZF and top run R |
+| DRC, antennas | clean | clean (run ZF); top clean, and the strict antenna deck finds 28 ratios within the 220 that may stand and none over (top run R) | sign-off; `strict_antenna.py` |
+| scan shift, every chain of both levels | flushes as stitched | 8 of 8 (run ZF); 9 of 9 (top run R with run ZF) | `scan_shift_sim.py` |
+| every flop on a chain | all | 4,281 of 4,281 (run ZF); 20,474 of 20,474 (top run R) | `check_scan_chains.py` |
+| coverage, lines and branches | 90% each | partition 100% and 99.57% (run ZF); top 99.07% and 97.70% (top run R) | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | partition 30 of 30 and 18 of 20 (run ZF); top 29 of 30 and 19 of 20 (top run R) | sign-off `mutants` |
+| no control output unknown after reset | none | none on the RTL and on the netlists of run ZF and top run R | `four_state_sim.py` |
 
 Proofs that sign-off leaves open: the partition's `rtl` check rests 258 of 14,001 compare
-points (`u_curves.out_data`) on random cycles (run ZF), and the top's one
-(`u_solver.u_sequencer.rows[3]`, top run Q).
+points (`u_curves.out_data`) on random cycles (run ZF), and the top's one of 10,821
+(`u_solver.u_sequencer.rows[3]`, top run R).
 
 What is closed:
 
@@ -128,7 +132,8 @@ What is closed:
   with short statistics segments, a core-reset release sweep and a solver busy period
   over 2^16 cycles (commit `7ae93bb`)
 - the flow of both levels from synthesis to GDS, views and sign-off; `make signoff` ran
-  through release 1.0 without a stop (run ZB and top run M) and release 1.1 with one
+  through release 1.0 (run ZB and top run M) and release 1.1 (run ZF and top run R)
+  without a stop
 - the own checks, each seen failing on a bad input (`runs/own_checks.rst`): floorplan,
   partition clock skew and insertion, clock rule at both levels (its failing input runs
   with the partition's own checks), scan chains traced against the flush, four-state,
@@ -150,9 +155,9 @@ What is open besides the rows above:
   a clock-to-output that changes between sessions on the same inputs (at the slow corner
   `scan_out[7]` reads -2.002 ns in most sessions and -0.008 ns in some,
   `runs/top_views_derate.rst`)
-- top run Q was laid out on partition views that the earlier input derate procedure wrote;
-  the procedure of commit `a808e47` writes the same values to within 0.00001 ns, but a
-  rebuild reads the new files and so does not repeat top run Q bit for bit
+- `flow/top_eco.tcl` and `flow/top_fix.tcl` read the router's marker nets as a Tcl list,
+  which drops the backslashes of escaped names, so a cleanup pass would miss such nets
+  (found in trial ZI); no cleanup pass ran in top runs N, Q or R
 - the ECO rounds: each of the partition's five and the top's first five still repairs
   something (`runs/eco_rounds_zf.rst`), and the work that could move ahead of routing has
   not been moved; the top's sixth round buffers stages that the earlier rounds may only
@@ -200,11 +205,12 @@ as follows over the recorded rebuilds:
 |---|---|---|---|
 | run Z and top run L | first synthesis to the end of the top's sign-off | 4.4 h | `runs/rebuild_z_l_times.txt` |
 | run ZB and top run M (release 1.0) | first synthesis to the end of the hand-off, no stop | 4.0 h | `runs/rebuild_zb_m_times.txt` |
-| run ZF and top run N (release 1.1) | first synthesis to the top's GDS, one stop of 23 minutes | 2.7 h | `runs/rebuild_zf_n_times.txt` |
+| run ZF and top run N | first synthesis to the top's GDS, one stop of 23 minutes | 2.7 h | `runs/rebuild_zf_n_times.txt` |
+| run ZF and top run R (release 1.1) | first synthesis to the end of the hand-off, no stop (top's GDS after 2.3 h) | 3.5 h | `runs/rebuild_zf_r_times.txt` |
 
-The sign-off of both levels, the own checks and the hand-off add about 1.5 hours to the
-last figure. The partition's five ECO rounds took 54 minutes of stage time in run ZF and
-the top's 49 minutes in top run N (`runs/eco_rounds_zf.rst`).
+The partition's five ECO rounds took 54 to 58 minutes of stage time in these rebuilds and
+the top's five 45 to 49 minutes, and the top's sixth round 6.5 minutes in top run R
+(`runs/eco_rounds_zf.rst`, `runs/rebuild_zf_r_times.txt`).
 
 ## Layout
 

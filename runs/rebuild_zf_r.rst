@@ -1,5 +1,5 @@
 Release 1.1 rebuild with the sixth top round: run ZF and top run R
-=================================================================
+==================================================================
 
 ``make -j 2 NUM_THREADS=7 TOP_SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record signoff`` ran in a clean
 clone of commit ``59f99cb`` with an empty ``build/``, from 20:38 to 00:08 UTC. It ran through

@@ -55,9 +55,8 @@ What passes:
 - The hand-off (`make handoff`), with the top's Liberty views written with the input derate
   correction and `check_views.py` passing 31 checks (`runs/handoff_summary_zf_r.txt`,
   `runs/top_views_derate.rst`).
-- CI (`make ci`) on clean clones with an empty HOME, the last of commit `0741a32`: 7 of 7
-  steps pass (`runs/ci_runs.txt`). The commits after it change only documents, records
-  and the trial script `scripts/trunk_access_trial.tcl`, which no stage reads.
+- CI (`make ci`) on clean clones with an empty HOME, the last of commit `7520046`: 7 of 7
+  steps pass (`runs/ci_runs.txt`). The commits after it change only records.
 
 What does not pass (the row of `signoff/pending`):
 

@@ -277,23 +277,21 @@ The kit characterises its SRAMs' fast corner at -55 C, against -40 C for the
 cells. The kit's own cell Liberty (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/``)
 is a newer revision and reads the paths slower, so the chip should time
 ``cmc_top`` with the platform's copy or allow for the difference. Flat timing
-over run ZF with top run N (``flat_timing.py`` and
-``flat_timing.py --cell-liberty kit``) gives these figures in ``func`` at the
-slow corner. Top run N is the top before the sixth ECO round, and the kit's
-Liberty was not run on release 1.1's top run R, whose platform figures are in
-the README.
+over release 1.1 (run ZF with top run R, ``flat_timing.py`` and
+``flat_timing.py --cell-liberty kit``, ``runs/flat_timing_kit_r.txt``) gives these
+figures in ``func`` at the slow corner:
 
 .. csv-table::
    :header: "Paths", "Platform's copy (ns)", "Kit's Liberty (ns)"
 
-   "worst setup, whole design", "-0.738 on 43 endpoints", "-0.892 on 377 endpoints"
-   "worst setup, fresh", "-0.421 on 12 endpoints", "-0.570 on 24 endpoints"
-   "solver accumulate", "+0.718", "+0.542"
-   "solver conditioning shift", "+1.824", "+1.706"
+   "worst setup, whole design", "+0.022", "-0.231 on 301 endpoints"
+   "worst setup, fresh", "+0.298", "+0.054"
+   "solver accumulate", "+0.639", "+0.435"
+   "solver conditioning shift", "+1.312", "+1.161"
    "LUT interpolator", "+0.022", "-0.231"
    "matrix multipliers", "+0.159", "-0.114"
-   "top to partitions", "+0.233", "+0.143"
-   "partitions to top", "+0.388", "+0.262"
+   "top to partitions", "+0.344", "+0.246"
+   "partitions to top", "+0.477", "+0.343"
    "hold, fast corner", "+0.037", "+0.001"
 
 The kit's file reads the partitions' LUT and matrix paths about 0.25 ns slower
@@ -311,7 +309,7 @@ The current list is kept in the status section of ``README.md`` and in
   not change within one functional period of a capture edge.
 * Flat timing over release 1.1 (run ZF with top run R) meets setup with
   0.022 ns to spare, on the partition's LUT interpolator. With the kit's own
-  cell Liberty the partition's paths miss (the table above, on top run N).
+  cell Liberty the partition's paths miss by up to 0.231 ns (the table above).
 * The clock trunk rule of the 15-year service grade is missed on 158 of the
   partition's 821 trunk nets (run ZF) and on 238 of the top's 456 (top run R),
   so release 1.1 is not signed off (:doc:`release`). Skew and clock pin slew

@@ -73,7 +73,10 @@ What failed or went unchecked
 -----------------------------
 
 * The clock trunk rule, at both levels (``signoff/pending``).
-* The kit's own cell Liberty was not run in flat timing on top run R.
+* Flat timing on the kit's own cell Liberty, run after the rebuild, misses setup by
+  0.231 ns on 301 endpoints, the worst in the partitions' LUT interpolator, and the
+  matrix multipliers by 0.114 ns
+  (``runs/flat_timing_kit_r.txt``). Sign-off and the flow read the platform's copy.
 * ``flow/top_eco.tcl`` and ``flow/top_fix.tcl`` read the router's marker nets as a Tcl list,
   which drops the backslashes of escaped names, so a cleanup pass would miss such nets
   (found in trial ZI, ``runs/trunk_access_zh.rst``). No cleanup pass ran in top runs N, Q

@@ -90,7 +90,7 @@ timing logs, with the named paths of the statement of work below.
 | same, flat over both levels | 7.272 ns | +0.022 ns (`func`, slow, in the partition), met; 8 of 8 sessions | `flat_timing.py`, run ZF with top run R |
 | hold at the fast corner, aged and fresh | met | partition +0.039 ns (run ZF), top +0.056 ns (sign-off, top run R); flat +0.037 ns | sign-off; `flat_timing.py` |
 | paths that set the clock, flat, `func` slow | met | solver accumulate +0.639 ns, conditioning shift +1.312 ns, LUT interpolator +0.022 ns, matrix multipliers +0.159 ns, top to partitions +0.344 ns, partitions to top +0.477 ns | `flat_timing.py`, run ZF with top run R |
-| same, with the kit's own cell Liberty | met | +0.542, +1.706, -0.231, -0.114, +0.143 and +0.262 ns; worst -0.892 ns on 377 endpoints | `flat_timing.py --cell-liberty kit`, run ZF with top run N (not run on top run R) |
+| same, with the kit's own cell Liberty | met | +0.435, +1.161, -0.231, -0.114, +0.246 and +0.343 ns; worst -0.231 ns on 301 endpoints, the worst in the partitions' LUT interpolator | `flat_timing.py --cell-liberty kit`, run ZF with top run R (`runs/flat_timing_kit_r.txt`) |
 | pixel latency, equal on all lanes | at most 16 cycles | 15 on every lane | top bench, sign-off of top run R |
 | four solves within one 1080i field blanking | 89,629 cycles | 19,993 | top bench, sign-off of top run R |
 | partition die area | 1,812,100 um2 | 1,812,063 um2, die 1647.36 x 1099.98 um | sign-off `goals`, run ZF |

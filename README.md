@@ -56,7 +56,7 @@ What passes:
   correction and `check_views.py` passing 31 checks (`runs/handoff_summary_zf_r.txt`,
   `runs/top_views_derate.rst`).
 - CI (`make ci`) on clean clones with an empty HOME, the last of commit `7520046`: 7 of 7
-  steps pass (`runs/ci_runs.txt`). The commits after it change only records and this README.
+  steps pass (`runs/ci_runs.txt`). The commits after it change only records and documents.
 
 What does not pass (the row of `signoff/pending`):
 

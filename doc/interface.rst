@@ -170,7 +170,9 @@ A request is transferred on an edge where ``reg_valid`` and ``reg_ready`` are bo
 high. ``reg_valid``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay
 stable from the first cycle of ``reg_valid`` until the transfer. ``reg_ready``
 rises in the cycle after ``reg_valid`` is first seen, so a request takes at least
-two cycles, and a request withdrawn before its transfer is dropped. The
+two cycles, and a request withdrawn before its transfer is dropped. A request that
+follows a transfer with ``reg_valid`` still high is first seen on the edge after the
+transfer. The
 partition serves one request at a time and read data come back in request
 order.
 
@@ -180,11 +182,13 @@ order.
    * - Request (transfer on edge n)
      - Response
    * - read of a register
-     - ``reg_rvalid`` from edge n+1
+     - ``reg_rvalid`` from edge n+1, with the state after edge n
    * - read of ``STATS_MEM``, high half held
-     - ``reg_rvalid`` from edge n+1
+     - ``reg_rvalid`` from edge n+1, with the state after edge n
    * - read of ``STATS_MEM`` from the macro
-     - ``reg_rvalid`` from edge n+3, up to n+9 while a segment update holds the macro
+     - ``reg_rvalid`` from edge n+3, up to n+9 while a segment update holds the
+       macro, with the state after edge n, except that a segment update of the
+       same word may come before or after the read (see the statistics rules)
    * - write of a register other than a matrix or knot coefficient
      - takes effect on edge n
    * - write of ``MATRIX``, ``KNOT_X``, ``KNOT_Y`` or ``KNOT_SLOPE``
@@ -283,7 +287,7 @@ writing one does nothing. Unused bits read as 0.
      - G value of the node to write
    * - 0x013
      - ``LUT_B``
-     - w
+     - w, reads 0
      - 0
      - writing it stores node ``LUT_INDEX`` as {``LUT_R``, ``LUT_G``, data} and increments ``LUT_INDEX``
    * - 0x020 + 3c + k
@@ -388,7 +392,8 @@ the input register (P0) takes a pixel with ``sof`` set and ``field`` at 0, a
 pending commit copies every shadow register to its active copy and clears the
 flag. That pixel and every later one use the new set, and the 16 idle cycles
 before ``sof`` guarantee that no pixel of the previous field is still in the
-pipeline. The second field of an interlaced frame never takes a commit.
+pipeline. The second field of an interlaced frame never takes a commit. Reset
+sets the active copies to the same values as the shadow copies.
 
 Outcomes when requests meet:
 
@@ -476,8 +481,8 @@ Rules for the sources of statistics:
 * The grid registers and ``INTERLACED`` are used as they stand, so changing them
   during a frame leaves that frame's sums undefined. They read back as written,
   unclamped.
-* A ``sof`` in the middle of a segment drops the partial sum without setting
-  ``STATUS`` bit 3.
+* A ``sof`` in the middle of a segment, or clearing ``STATS_EN`` there, drops the
+  partial sum without setting ``STATUS`` bit 3.
 
 Statistics macro map (32-bit words):
 
@@ -506,7 +511,8 @@ Reading the high half of the same word as the next ``STATS_MEM`` access returns
 the held bits, so a 32-bit value read low half first never tears. Accesses to
 other registers in between don't break the hold. A high half read of any other
 word reads the macro again. Writing a low half only holds the data, in one
-register shared by all words and reset to 0. Writing a high half writes the whole
+register shared by all words and reset to 0. This write hold is separate from the
+read hold, so reads in between leave it. Writing a high half writes the whole
 word, with the held low half, in one macro cycle. Two requesters that share a
 partition port must therefore keep each low and high pair together. Port reads and writes of the macro wait for cycles in which the
 statistics unit does not use it. During accumulation the order of a port access
@@ -631,16 +637,38 @@ traffic:
      - Response header
    * - top register or unmapped address
      - 6 to 8 edges, depending on the phase between the clocks
-   * - partition register
-     - 6 to 8 edges plus the time at the partition port, rounded up to
-       ``ring_clk`` cycles
+   * - partition register, or ``STATS_MEM`` with the high half held
+     - 8 edges with the port free, 9 when a synchroniser resolves late
+   * - ``STATS_MEM`` read from the macro
+     - 9 edges with the port free
 
-The time at the partition port is one ``clk`` cycle for the grant, the
-partition's own time from ``reg_valid`` to the transfer and to ``reg_rvalid``,
-and the solver's access if it holds the port first. For example, a partition
-register that answers one cycle after the transfer adds about two ``ring_clk``
-cycles, 8 to 10 edges in all. A response that meets forwarded traffic waits for
-the gap as described above.
+The partition port sets the rest. Each ``clk`` cycle that it adds delays the
+acknowledge by 7.272 ns, so up to 5 cycles add at most one edge, up to 10 at
+most two and up to 16 at most three. With the counts of the partition port table
+and the arbitration below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait at the partition port
+     - ``clk`` cycles
+     - Edges added, at most
+   * - a segment update holds the macro for a ``STATS_MEM`` read
+     - up to 6
+     - 2
+   * - a ``STATS_MEM`` high half write waits for the macro
+     - up to 6 beyond the usual 2
+     - 2
+   * - a solver access holds the port first (the longest is a macro read during a
+       segment update)
+     - up to 12
+     - 3
+
+A ``LUT_B`` write waits for a cycle in which no pixel enters the LUT, so during
+active video its response can come as late as the line's horizontal blanking. A
+``STATS_MEM`` access of the ring that meets an open solver pair also waits for the
+solver's next access (see the arbitration below). A response that meets forwarded
+traffic waits for the gap as described above.
 
 Resets and the ring
 ~~~~~~~~~~~~~~~~~~~
@@ -793,7 +821,11 @@ is pending is ignored, as for a disabled input, and the running equations skip
 that frame. A solve that was already queued or running when the lock was
 requested still finishes, commit included. The lock is granted once no solve of
 that input is queued or running and no commit is pending, so the solver's last set
-has already taken effect. It stays granted until the host releases it.
+has already taken effect. While the solver's commit is pending, the grant therefore
+waits for the input's next frame start. To load an input whose video has stopped,
+the host clears the input's bit of ``SOLVER_CTRL``, waits until its busy bit in
+``SOLVER_STATUS`` reads 0 and loads it without the lock. The lock stays granted until
+the host releases it.
 
 For example, if the host requests the lock while the solver is writing input 2's
 knots, the grant comes at the next frame start of input 2, after the solver's commit

@@ -149,9 +149,12 @@ Every product-sum in the solver is one accumulator operation with a list of up
 to four terms x_i * y_i, each added or subtracted, a term shift s and an output
 shift k. For each term the 64-bit product is shifted right by s + e and
 saturated to the 39-bit signed range, where e is the accumulator exponent. When the
-registered accumulator has reached 2^37 in magnitude, the next cycle halves both
-the accumulator and the incoming term and increments e. The first term of an
-operation loads the accumulator and never shifts. The result is
+registered accumulator is 2^37 or more, or below -2^37, the next cycle halves it
+(floor) and increments e. It also halves the incoming term after its shift and
+saturation and before its sign, so a subtracted term t adds -floor(t / 2). Terms
+enter in the order in which the formulas write them. The first term of an
+operation is shifted by s like the others, loads the accumulator and is never
+halved. The result is
 ``acc >> (k - e)`` saturated to the output format, or the format's limit
 toward the sign of ``acc`` when e exceeds k. Products of ordinary data never
 reach 2^37, so the scaling only keeps overflowing operands of a bad chart or
@@ -260,7 +263,7 @@ in 16::
     g  = (n Sxt - Sx St) / (n Sxx - Sx^2)
     o  = ((St / n) * 2^20 - g * (Sx / n)) >> 24        (terms shifted by 20)
     KNOT_SLOPE[c][k] = sat12((g + 2^11) >> 12)
-    KNOT_Y[c][k]     = clamp(((g * KNOT_X[c][k]) >> 4 + o + 2^15) >> 16)
+    KNOT_Y[c][k]     = clamp((((g * KNOT_X[c][k]) >> 4) + o + 2^15) >> 16)
 
 Knot positions are left as the host set them. As an example, a chart whose
 targets equal the patch means gives a matrix within one step of 0x200 on the
@@ -298,45 +301,40 @@ first.
      - write 1 to ``COMMIT``
 
 The number of knots is taken from ``ID`` bits 4:0, since the partition holds 9 to
-25. Matrix and slope words are written sign-extended to 16 bits.
+25. Matrix and slope words are written sign-extended to 16 bits. A target written
+while a solve of that input is queued or running may give that solve the old or the
+new value at each of its reads.
 
 Cycle budget
 ------------
 
-Reads dominate. Each 16-bit read costs the request, the partition's answer and
-the arbitration in ``top_regs``, about 6 cycles when the partition answers in
-1 to 4 cycles. The products of one patch run while the next patch is read, so
-the frame sums cost no extra time. For a full grid of 48 patches, 10 neutral
-patches and 9 knots:
+Reads dominate, and the products of one patch run while the next patch is read.
+The table gives ``SOLVER_CYCLES`` at the top level with the real partitions and
+9 knots, for the two frames of a program whose inputs all end their frames at the
+same time (top bench, ``runs/solver_cycles.rst``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Accesses
-     - Cycles
-   * - settings and frame sums
-     - 388 reads
-     - about 2,400
-   * - write-back
-     - 30 reads, 30 writes
-     - about 600
-   * - normalise, eliminate, back-substitute
-     - none
-     - about 1,000 (12 divisions of 55 cycles)
-   * - neutral sums
-     - 80 reads
-     - about 500
-   * - fit and knots
-     - 27 reads, 64 writes
-     - about 1,100 (9 divisions)
+   * - Inputs solved
+     - Chart of each input
+     - Cycles, first and second frame
+   * - one
+     - 48 patches, 16 neutral
+     - 7,185 and 7,410
+   * - one
+     - 48 patches, all neutral
+     - 9,267 and 9,492
+   * - four
+     - 48 patches, 16 neutral
+     - 28,716 and 29,616
+   * - four
+     - 48 patches, all neutral
+     - 37,044 and 37,944
 
-This gives about 5,600 cycles an input and 22,500 for four, against the 89,629
-cycles of one field's vertical blanking. The worst chart (48 neutral patches,
-25 knots) adds about 2,000 cycles an input. The budget assumes that the
-partitions answer promptly, which holds in blanking because the statistics
-unit leaves the macro free. At the port's limit of 64 cycles a read, four
-inputs would not fit.
+The worst, 37,944 cycles, is 42% of the 89,629 cycles of one field's vertical
+blanking. The partitions answer promptly in blanking, because the statistics unit
+leaves the macro free.
 
 Measured in unit simulation against a partition model that answers in 1 to
 ``L`` cycles and refuses a request one cycle in four, when the partition still

@@ -190,7 +190,7 @@ Solver budget
 All four solves must finish within the vertical blanking of one 1080i field:
 22 lines of 2,200 samples at 74.25 MHz is 651.9 us, or 89,629 cycles of ``clk``.
 The solver handles one input at a time, in the order in which the inputs'
-``stats_done`` pulses arrive. :doc:`solver` derives its cycle count per input.
+``stats_done`` pulses arrive. :doc:`solver` gives its measured cycle counts.
 
 Floorplan
 ---------

@@ -81,7 +81,8 @@
       "+test=core_reset +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2",
       "+test=foreign +seed=9",
-      "+test=busy +seed=10"
+      "+test=busy +seed=10",
+      "+test=reset_cross +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

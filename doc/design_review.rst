@@ -33,12 +33,14 @@ status column says whether that test or run exists yet.
        side's request toggle while the core's stayed set, so the core ran a stale
        access. A core reset alone made the core replay the last ring access.
      - high
-     - Four-phase handshake whose flops on both sides clear when either reset is
-       asserted, each reset synchronised into the other domain. The receiver
+     - Four-phase handshake. Each side sees the other side's reset through a
+       two-flop synchroniser and clears its handshake at its own clock edge, and
+       the core reset clears the request toward the core at once. The receiver
        registers address, data and read data at the request or acknowledge.
      - top bench runs that assert each reset alone in every cycle of a
-       ring-to-core transfer and then check the next access
-     - top bench runs ``ring_reset`` and ``core_reset`` pass
+       ring-to-core transfer and then check the next access, and a checker that
+       the crossing's outputs change only at their reader's clock edges
+     - top bench runs ``ring_reset``, ``core_reset`` and ``reset_cross`` pass
    * - R3
      - The normal equations live in the statistics macro, which no reset clears.
        At λ = 0xFFFF power-up content decays for hours, a four-state run commits

@@ -676,10 +676,12 @@ Resets and the ring
 ``rst_n`` goes through a reset synchroniser for the top's ``clk`` logic, and each
 partition has its own. ``ring_rst_n`` goes through one for the station. The bus
 pipeline has no reset, and a core reset leaves the bus and the ring forwarding
-running. The handshake flops of the crossing are the one exception to a reset
-clearing only its own domain. Each side synchronises the other side's reset and
-its handshake flops clear when either reset is asserted, so a reset of one side
-alone neither replays nor loses a request.
+running. The crossing's request toward the core is the one flop that the other
+side's reset clears: ``rst_n`` clears it at once through a ``ring_clk`` reset
+synchroniser, so the core never takes a request twice. The rest of each side of the
+crossing sees the other side's reset through a two-flop synchroniser and clears at
+an edge of its own clock, so the logic of one clock never sees a flop change between
+its edges except through its own reset.
 
 .. list-table::
    :header-rows: 1
@@ -689,12 +691,12 @@ alone neither replays nor loses a request.
      - Keeps running
      - Ready again after release
    * - ``rst_n`` alone
-     - top and partition ``clk`` logic, top registers, solver, handshake flops of both sides
-     - bus, ring forwarding, station
+     - top and partition ``clk`` logic, top registers, solver, the core side of the crossing, the request toward the core
+     - bus, ring forwarding, station, whose pending request ends at the third or fourth ``ring_clk`` edge after the fall
      - ``clk`` logic samples from the third ``clk`` edge, held requests go on about five ``ring_clk`` cycles later
    * - ``ring_rst_n`` alone
-     - station with its FIFO and held request, handshake flops of both sides
-     - everything in ``clk``, including a partition access already under way
+     - station with its FIFO and held request, the ring side of the crossing
+     - everything in ``clk``, including a partition access already under way; the core side of the crossing clears at the third or fourth ``clk`` edge after the fall
      - the station samples words from the third ``ring_clk`` edge
    * - both
      - all of the above
@@ -704,7 +706,7 @@ alone neither replays nor loses a request.
 The minimum length of each reset is two cycles of ``ring_clk`` (80 ns), for
 ``rst_n`` alone, ``ring_rst_n`` alone or both, measured with both clocks running.
 In the partition alone ``rst_n`` needs two cycles of ``clk``. Every flop that a
-reset clears is cleared asynchronously as the pin falls, and every synchroniser
+reset clears in its own domain is cleared asynchronously as the pin falls, and every synchroniser
 keeps its output low until the second rising edge of its own clock after the pin
 rises, so a pulse of one ``ring_clk`` cycle already reaches every clock domain,
 pipeline and handshake. The second cycle is margin over the flops' minimum
@@ -723,9 +725,13 @@ What the host sees:
   state. A request whose data word arrives later is handed over two edges after
   that word, as usual.
 * If ``rst_n`` falls after the station has handed a request to ``clk`` and before
-  the acknowledge is back, the station sends the response with bit 13 of its
-  header set (outcome unknown). A read response then carries 0, a write response
-  the write data. The access may or may not have taken effect before the reset,
+  the first stage of the station's acknowledge synchroniser has taken the
+  acknowledge, the station sends the response with bit 13 of its header set
+  (outcome unknown). A read response then carries 0, a write response the write
+  data. The station completes a request two ``ring_clk`` edges after that first
+  stage, so a fall in the last two ``ring_clk`` cycles before that edge still gives
+  the normal response. A response without the flag always carries the right data,
+  because no reset clears the top's read data register. The access may or may not have taken effect before the reset,
   and the hardware never repeats it. The host decides, for example by reading the
   register back, because a repeated write is not harmless everywhere: a ``LUT_B``
   write advances ``LUT_INDEX``, and a ``STATS_MEM`` high half uses the held low half,

@@ -119,9 +119,12 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and release through two-flop
-synchronisers. A reset of one domain clears that domain's logic, with one
-exception: the handshake flops of the ring-to-core crossing clear when either
-reset is asserted, so neither side runs a stale access. The ring station keeps
+synchronisers. A reset of one domain clears that domain's logic. Each side of the
+ring-to-core crossing sees the other side's reset through a two-flop synchroniser
+and clears its handshake at its own clock edge, so neither side runs a stale
+access and no logic sees a flop change between its clock edges except through its
+own reset. The core reset also clears the request toward the core at once, which
+only the core's synchroniser reads, so a request is never taken twice. The ring station keeps
 its own state through a core reset, so it answers a request that the reset cut
 with the outcome-unknown flag and never repeats it. The bus pipeline
 has no reset, so a core reset leaves the bus running. The statistics and LUT
@@ -494,6 +497,16 @@ Changes since the first freeze:
      - Requests met on the statistics macro when ``eol`` cut a segment short,
        and the interface contract left the sums undefined. The outcome is now
        specified and tested (partition bench run ``short``)
+   * - ``top_cdc``: each side clears its handshake on the other side's reset
+       through a two-flop synchroniser at its own clock edge, and the station
+       reads a pending state of its own instead of the request toward the core;
+       the interface contract gives the new flag window after ``rst_n`` falls
+     - The far reset cleared the handshake flops asynchronously, while the
+       station, the ring read data and ``top_regs`` read them on their own clock
+       with their own reset, so an assertion near their clock edge could leave a
+       torn read response without the flag or a top register half written. The
+       top bench run ``reset_cross`` and its crossing checker fail on the old
+       crossing
 
 The synthesis script changed with it (not the RTL): register arrays are mapped
 to one register a word before synthesis, and state machines keep their RTL

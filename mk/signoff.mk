@@ -73,6 +73,7 @@ check-own-corr:
 	@mkdir -p $(OWN_LOGS)
 	@rm -f $(OWN_LOGS)/failed_corr
 	$(call own_check,four_state_rtl,timeout 30m python3 scripts/four_state_sim.py)
+	$(call own_check,crossing_rtl,timeout 30m python3 scripts/crossing_sim.py --jobs 2)
 	$(call own_check,scan_shift_corr,timeout 2h python3 scripts/scan_shift_sim.py $(CORR)/6_final.v --top cmc_corr --model $(SRAM_MODELS))
 	$(call own_check,corr_floorplan,timeout 10m openroad -python -exit scripts/check_floorplan.py $(CORR)/3_global.odb)
 	$(call own_check,corr_clock,CORR=$(CORR) timeout 10m openroad -no_init -exit scripts/check_corr_clock.tcl)

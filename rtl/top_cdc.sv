@@ -1,10 +1,8 @@
-// Ring-to-core crossing for one register access at a time. A four-phase request
-// and acknowledge pair runs through two-flop synchronisers while the ring side
-// holds address and data, which the core side registers when it sees the request.
-// The read data stay in top_regs' register while the acknowledge is up, and the
-// ring side registers them when it sees the acknowledge. The handshake flops of
-// both sides clear when either reset is asserted, so a reset of one side alone
-// never leaves a request half seen.
+// Ring-to-core crossing for one register access at a time. A four-phase request and
+// acknowledge pair runs through two-flop synchronisers, while each side holds the data
+// that the other registers when it sees the handshake. The logic of each side sees the
+// other side's reset only through a synchroniser, so what it reads from the crossing
+// changes only at its own clock edges or with its own reset.
 module top_cdc (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -31,16 +29,19 @@ module top_cdc (
 );
 
   logic        core_rst_ring_n;
-  logic        ring_link_rst_n;
+  logic        request_rst_n;
   logic        request;
+  logic        pending;
   logic        acknowledge_ring;
   logic        ring_rst_core_n;
-  logic        core_link_rst_n;
   logic        request_core;
   logic        acknowledge;
   logic        capture;
 
-  // Ring side resets
+  // Ring side
+  // The core reset reaches the ring side through a reset synchroniser, which clears
+  // the request toward the core at once, and through the link synchroniser, whose
+  // output the station and the pending state read.
   cmc_reset_sync u_core_reset_ring (
     .clk       (ring_clk),
     .rst_n     (rst_n),
@@ -48,11 +49,18 @@ module top_cdc (
     .rst_n_out (core_rst_ring_n)
   );
 
-  assign ring_link_rst_n = ring_rst_n & core_rst_ring_n;
+  assign request_rst_n = ring_rst_n & core_rst_ring_n;
 
-  // Ring side request
-  always_ff @(posedge ring_clk or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  cmc_sync #(.WIDTH(1)) u_link_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (request_rst_n),
+    .q     (ring_link)
+  );
+
+  // Request toward the core, read only by the core's synchroniser
+  always_ff @(posedge ring_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
       request <= 1'b0;
     end else if (ring_start) begin
       request <= 1'b1;
@@ -61,15 +69,27 @@ module top_cdc (
     end
   end
 
+  // The station's view of the request: it ends with the acknowledge, or when the
+  // link synchroniser shows the core reset
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      pending <= 1'b0;
+    end else if (ring_start) begin
+      pending <= 1'b1;
+    end else if (acknowledge_ring || !ring_link) begin
+      pending <= 1'b0;
+    end
+  end
+
   cmc_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (ring_link_rst_n),
+    .rst_n (ring_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_ring)
   );
 
-  assign ring_done = request & acknowledge_ring;
-  assign ring_idle = ~request & ~acknowledge_ring;
+  assign ring_done = pending & acknowledge_ring;
+  assign ring_idle = ~pending & ~acknowledge_ring;
 
   always_ff @(posedge ring_clk) begin
     if (ring_done) begin
@@ -77,40 +97,32 @@ module top_cdc (
     end
   end
 
-  // Link state for the ring station
-  // The combined reset is passed through a synchroniser before the station reads
-  // it, because its assertion is asynchronous to ring_clk.
-  cmc_sync #(.WIDTH(1)) u_link_sync (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .d     (ring_link_rst_n),
-    .q     (ring_link)
+  // Core side
+  // The ring reset reaches the core side through a two-flop synchroniser, and the
+  // handshake flops clear on its output at a clk edge. A new request waits while
+  // top_regs still finishes an access whose ring side was reset, so that access
+  // and the next never overlap.
+  cmc_sync #(.WIDTH(1)) u_ring_reset_core (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_rst_n),
+    .q     (ring_rst_core_n)
   );
 
-  // Core side resets
-  cmc_reset_sync u_ring_reset_core (
-    .clk       (clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_core_n)
-  );
-
-  assign core_link_rst_n = rst_n & ring_rst_core_n;
-
-  // Core side request and acknowledge
-  // A new request waits while top_regs still finishes an access whose ring side
-  // was reset, so that access and the next never overlap.
   cmc_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (core_link_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_core)
   );
 
-  assign capture = request_core & ~acknowledge & ~core_valid & ~core_busy;
+  assign capture = ring_rst_core_n & request_core & ~acknowledge & ~core_valid & ~core_busy;
 
-  always_ff @(posedge clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_valid  <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (!ring_rst_core_n) begin
       core_valid  <= 1'b0;
       acknowledge <= 1'b0;
     end else begin

@@ -97,6 +97,17 @@ recorded here. The sign-off command's own checks are not in this list.
      - scratch RTL copy with ``u_cdc.u_core_reset_ring`` bypassed
      - "read with its data word -2 edges after the release edge answered at ring
        edge 3462, expected 3464", 8 of 16 trials, BENCH FAIL
+   * - top bench, run ``reset_cross``
+     - the crossing before its reset change (``rtl/top_cdc.sv`` of commit
+       ``3188aab``)
+     - "rst_n 280.77 ns after the header of a read of ID, after the station took the
+       acknowledge (response due at edge 9): outcome unknown", for the cuts from
+       280.77 to 317.69 ns, BENCH FAIL
+   * - ``scripts/crossing_sim.py``
+     - the same crossing, through ``--replace``
+     - "u_cdc.core_valid changed at 14363.830 ns, off the edges of clk and out of its
+       reset" in run ``ring_reset``, 72 such changes of ``ring_idle`` in
+       ``core_reset`` and 108 in ``reset_cross``; "crossing: FAIL", exit status 1
    * - top bench, run ``busy``
      - sign-off's top mutant 91 (``SOLVER_CYCLES`` bit 16 stuck at 0)
      - "SOLVER_CYCLES gives 3552 cycles from the first eof, the ring polls 69044

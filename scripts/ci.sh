@@ -33,6 +33,7 @@ top_lane() {
     step top_synth make NUM_THREADS="$NUM_THREADS" top-synth
     step top_early signoff run signoff/cmc_top.toml --early build/cmc_top/1_synth.v --out "$out/top_early"
     step four_state timeout 20m python3 scripts/four_state_sim.py
+    step crossing timeout 30m python3 scripts/crossing_sim.py --jobs 2
 }
 corr_lane &
 top_lane &
@@ -40,7 +41,7 @@ wait
 
 passed=0
 failed=0
-for name in corr_function corr_flow corr_early top_function top_synth top_early four_state; do
+for name in corr_function corr_flow corr_early top_function top_synth top_early four_state crossing; do
     if [ ! -f "$out/$name.result" ]; then
         echo "FAIL  $name  (no result)"
         failed=$((failed + 1))

@@ -134,9 +134,15 @@ from = ["u_cdc.acknowledge", "u_cdc.request"]
 reason = "four-phase request and acknowledge, each through a two-flop synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.stage2"]
+to = ["u_cdc.u_ring_reset_core.stage1"]
+reason = "the ring reset's level reaches the core side through a two-flop synchroniser, whose output clears the core side's handshake at a clk edge, both as the reset asserts and as it releases"
+
+[[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
-reason = "each domain's synchronised reset also clears the other side's handshake through a reset synchroniser of that side"
+from = ["u_core_reset.stage2"]
+reason = "the core reset asserts the ring side's reset synchroniser, whose output clears only the request toward the core, which the core's request synchroniser alone reads; the station and its pending state see the reset through the link synchroniser and clear at a ring_clk edge, and the release is synchronised to ring_clk"
 
 [[crossing]]
 scheme = "qualified"

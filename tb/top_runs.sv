@@ -166,6 +166,7 @@
       "resets": run_resets();
       "busy": run_busy();
       "foreign": run_foreign();
+      "reset_cross": run_reset_cross();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -508,11 +509,21 @@
   // Word 0x95 of the statistics macro, low half, which no run's statistics reach
   localparam logic [11:0] CUT_STATS_WORD = STATS_MEM + 12'h12A;
 
+  // The station completes a request two ring_clk edges after the first stage of its acknowledge
+  // synchroniser takes the acknowledge, and the response header goes onto ring_out at that edge
+  // or at the next one. The interface does not say which, so the first stage took the
+  // acknowledge two or three edges before the edge that drives the header (host_packet_edge).
+  localparam int ACK_STAGE_LEAD_MIN = 2;
+  localparam int ACK_STAGE_LEAD_MAX = 3;
+
   // Sends a request, pulses rst_n at the given clk offset after its header and returns its one
   // response. A reset before the edge that samples the data word (header + 2) finds the request
   // still held, and the station runs it after the release. One after the station has handed it
-  // on (header + 4) and before the acknowledge is back (the edge before the response header)
-  // must give the outcome-unknown flag. Half a nanosecond round each edge is left open.
+  // on (header + 4) and before the first stage of the acknowledge synchroniser takes the
+  // acknowledge must give the outcome-unknown flag. A response without the flag puts that stage
+  // no earlier than ACK_STAGE_LEAD_MAX edges before its header, so such a response after an
+  // earlier fall is an error. A flag after a late fall needs the undisturbed timing, which the
+  // reset_cross run measures. Half a nanosecond round each edge is left open.
   task automatic cut_request(input logic [47:0] request, input int offset, input bit write,
                              output logic [47:0] packet, output int outcome);
     int unsigned header_edge;
@@ -545,10 +556,11 @@
       outcome = CUT_HELD;
     end else if (unknown)
       outcome = cut > ring_edge_time(header_edge + 2) + 0.5 ? CUT_UNKNOWN : CUT_EITHER;
-    else if (cut > ring_edge_time(host_packet_edge - 1) + 0.5)
+    else if (cut > ring_edge_time(host_packet_edge - ACK_STAGE_LEAD_MAX) + 0.5)
       outcome = CUT_AFTER;
-    else if (cut > ring_edge_time(header_edge + 4) + 0.5 && cut < ring_edge_time(host_packet_edge - 1) - 0.5)
-      fail($sformatf("core reset %0d cycles into request %h, before its acknowledge: response %h without the outcome-unknown flag",
+    else if (cut > ring_edge_time(header_edge + 4) + 0.5
+             && cut < ring_edge_time(host_packet_edge - ACK_STAGE_LEAD_MAX) - 0.5)
+      fail($sformatf("core reset %0d cycles into request %h, before the station took its acknowledge: response %h without the outcome-unknown flag",
                      offset, request, packet));
     if (outcome != CUT_EITHER)
       cut_outcomes[write][outcome]++;
@@ -964,6 +976,330 @@
         reg_expect(lane_address(lane, ID), ID_VALUE);
       end
     end
+  endtask
+
+  // One reset alone at fine offsets across an access
+
+  // Successive cuts lie one step apart, and CROSS_STEPS steps make a ring_clk cycle. The first
+  // lies CROSS_FIRST_NS after a ring_clk edge, so no fall of rst_n comes within half a
+  // nanosecond of one. Falls of ring_rst_n are moved off clk edges instead.
+  localparam int CROSS_STEPS = 13;
+  localparam realtime CROSS_STEP_NS = RING_PERIOD_NS / CROSS_STEPS;
+  localparam realtime CROSS_FIRST_NS = 0.77;
+
+  // A ring_clk edge this close to a clk edge may cross it between a reference access and the
+  // cut one, so the reference does not give the cut access's timing
+  localparam realtime CROSS_MARGIN_NS = 0.25;
+
+  // Outcomes of each part: rst_n into reads, ring_rst_n into partition writes and into top
+  // register writes
+  localparam int CROSS_HELD = 0;
+  localparam int CROSS_UNKNOWN = 1;
+  localparam int CROSS_NORMAL = 2;
+  localparam int CROSS_ACKNOWLEDGED = 0;
+  localparam int CROSS_LOST_RAN = 1;
+  localparam int CROSS_LOST_NOT_RUN = 2;
+
+  int cross_counts [3][3];
+  int cross_judged;
+
+  function automatic realtime off_clk_edge(input realtime time_ns);
+    while (clk_edge_distance(time_ns) < 0.5)
+      time_ns = time_ns + 0.6;
+    return time_ns;
+  endfunction
+
+  // An access whose header is sampled at header_edge. host_packet_edge then gives the edge
+  // that drives the response header.
+  task automatic timed_access(input logic [47:0] request, input int unsigned header_edge,
+                              input string what, output logic [47:0] packet, output bit got);
+    send_at_edge(request, header_edge);
+    wait_host_packet(ring_timeout, got, packet);
+    if (ring_header_edge != header_edge)
+      fail($sformatf("%s sampled at ring edge %0d, not at %0d", what, ring_header_edge, header_edge));
+    if (!got || packet == request) begin
+      fail($sformatf("%s %h was %s", what, request, got ? "sent back" : "lost"));
+      got = 1'b0;
+    end else if (!response_matches(request, packet))
+      got = 1'b0;
+    else if (packet[45]) begin
+      fail($sformatf("%s %h answered with the outcome unknown and no reset", what, request));
+      got = 1'b0;
+    end
+  endtask
+
+  // A reference read of ID, then the same read with rst_n falling offset_ns after its header
+  // edge H. Both headers fall on edges of the same parity, so the reference gives the edge N
+  // that drives the cut read's response header if nothing disturbs it. The first stage of the
+  // acknowledge synchroniser takes the acknowledge at N - 3 or N - 2. The cut must give:
+  //   - before H + 2 (data word), the request held and answered normally after the release
+  //   - from H + 4 (hand-over) to N - 3, the outcome-unknown flag
+  //   - after N - 2, the normal response at N
+  // Between H + 2 and H + 4 either is right, and so between N - 3 and N - 2. A flagged
+  // response ends at the third or fourth edge after the fall, and its header follows at that
+  // edge or the next. A response without the flag always reads ID_VALUE.
+  task automatic cross_core_read(input int lane, input realtime offset_ns);
+    logic [47:0] request;
+    logic [47:0] packet;
+    int unsigned reference_edge;
+    int unsigned header_edge;
+    int unsigned normal_edge;
+    int unsigned fall_edge;
+    realtime cut;
+    bit got;
+    bit judged;
+
+    reference_edge = ring_cycle + 3;
+    request = host_request(1'b0, lane_address(lane, ID), 16'($urandom));
+    timed_access(request, reference_edge, "reference read of ID", packet, got);
+    if (!got)
+      return;
+    if (packet[15:0] != ID_VALUE)
+      fail($sformatf("ID reads %h", packet[15:0]));
+
+    header_edge = ring_cycle + 3;
+    if ((header_edge - reference_edge) % 2 != 0)
+      header_edge++;
+    normal_edge = header_edge + host_packet_edge - reference_edge;
+    judged = 1'b1;
+    for (int unsigned edge_number = header_edge + 2; edge_number <= normal_edge + 1; edge_number++)
+      if (clk_edge_distance(ring_edge_time(edge_number)) < CROSS_MARGIN_NS)
+        judged = 1'b0;
+    if (judged)
+      cross_judged++;
+
+    request = host_request(1'b0, lane_address(lane, ID), 16'($urandom));
+    send_at_edge(request, header_edge);
+    cut = ring_edge_time(header_edge) + offset_ns;
+    #(cut - $realtime);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    fall_edge = ring_edge_after(cut) - 1;
+
+    wait_host_packet(ring_timeout, got, packet);
+    if (!got || packet == request) begin
+      fail($sformatf("rst_n %.2f ns after the header of a read of ID: read %s", offset_ns,
+                     got ? "sent back" : "lost"));
+      return;
+    end
+    if (!response_matches(request, packet))
+      return;
+    if (packet[45]) begin
+      cross_counts[0][CROSS_UNKNOWN]++;
+      if (cut < ring_edge_time(header_edge + 2) - 0.5)
+        fail($sformatf("rst_n %.2f ns after the header of a read of ID, before its data word: outcome unknown",
+                       offset_ns));
+      if (judged && cut > ring_edge_time(normal_edge - ACK_STAGE_LEAD_MIN) + 0.5)
+        fail($sformatf("rst_n %.2f ns after the header of a read of ID, after the station took the acknowledge (response due at edge %0d): outcome unknown",
+                       offset_ns, normal_edge - header_edge));
+      if (host_packet_edge < fall_edge + 3 || host_packet_edge > fall_edge + 5)
+        fail($sformatf("rst_n %.2f ns after the header of a read of ID: flagged response driven at edge %0d after the fall",
+                       offset_ns, host_packet_edge - fall_edge));
+      return;
+    end
+
+    if (packet[15:0] != ID_VALUE)
+      fail($sformatf("rst_n %.2f ns after the header of a read of ID: response %h without the flag reads %h",
+                     offset_ns, packet, packet[15:0]));
+    if (cut < ring_edge_time(header_edge + 2) - 0.5) begin
+      cross_counts[0][CROSS_HELD]++;
+      return;
+    end
+    cross_counts[0][CROSS_NORMAL]++;
+    if (cut > ring_edge_time(header_edge + 4) + 0.5
+        && cut < ring_edge_time(host_packet_edge - ACK_STAGE_LEAD_MAX) - 0.5)
+      fail($sformatf("rst_n %.2f ns after the header of a read of ID, before the station took the acknowledge: response %h at edge %0d without the outcome-unknown flag",
+                     offset_ns, packet, host_packet_edge - header_edge));
+    else if (judged && cut > ring_edge_time(header_edge + 4) + 0.5 && host_packet_edge != normal_edge)
+      fail($sformatf("rst_n %.2f ns after the header of a read of ID: normal response at edge %0d, undisturbed at %0d",
+                     offset_ns, host_packet_edge - header_edge, normal_edge - header_edge));
+  endtask
+
+  // The first access after a ring reset, with its header on the first edge that the station
+  // samples again, or on the first one after the gap behind the cut request
+  task automatic cross_first_read(input logic [15:0] address, output logic [15:0] data, output bit got);
+    logic [47:0] request;
+    logic [47:0] packet;
+    int unsigned first_edge;
+    first_edge = ring_edge_after(ring_release_ns) + 2;
+    if (first_edge < ring_header_edge + 6)
+      first_edge = ring_header_edge + 6;
+    request = host_request(1'b0, address, 16'($urandom));
+    timed_access(request, first_edge, "first access after a ring reset", packet, got);
+    data = packet[15:0];
+  endtask
+
+  // ring_rst_n falls offset_ns after the header of a LUT_B write. A write acknowledged before
+  // the cut ran once; one that was not may have run once or not at all, and its response is lost.
+  task automatic cross_ring_partition(input int lane, input realtime offset_ns);
+    logic [47:0] request;
+    logic [47:0] packet;
+    logic [15:0] index;
+    int unsigned header_edge;
+    realtime cut;
+    bit acknowledged;
+    bit got;
+
+    reg_write(lane_address(lane, LUT_INDEX), SPARE_INDEX);
+    header_edge = ring_cycle + 3;
+    request = host_request(1'b1, lane_address(lane, LUT_B), 16'($urandom));
+    send_at_edge(request, header_edge);
+    cut = off_clk_edge(ring_edge_time(header_edge) + offset_ns);
+    #(cut - $realtime);
+    acknowledged = host_rx_q.size() != 0;
+    if (acknowledged) begin
+      packet = host_rx_q.pop_front();
+      void'(host_rx_edge_q.pop_front());
+      void'(response_matches(request, packet));
+    end
+    ring_reset_pulse(RING_RESET_CYCLES);
+
+    cross_first_read(lane_address(lane, LUT_INDEX), index, got);
+    if (!got)
+      return;
+    if (acknowledged ? index != SPARE_INDEX + 16'd1 : index != SPARE_INDEX && index != SPARE_INDEX + 16'd1)
+      fail($sformatf("ring_rst_n %.2f ns after the header of a LUT_B write: LUT_INDEX %h after it (acknowledged %0d)",
+                     offset_ns, index, acknowledged));
+    cross_counts[1][acknowledged ? CROSS_ACKNOWLEDGED : index == SPARE_INDEX ? CROSS_LOST_NOT_RUN : CROSS_LOST_RAN]++;
+  endtask
+
+  // ring_rst_n falls offset_ns after the header of a write that inverts every bit of
+  // SOLVER_LAMBDA or of the lock requests in HOST_LOCK. The register then reads its old or
+  // its new value and nothing in between, the new one if the write was acknowledged, and the
+  // other register keeps its value. With the solver off every requested lock is granted.
+  function automatic logic [15:0] top_image(input bit lock_register, input logic [15:0] value);
+    return lock_register ? {8'h00, value[3:0], value[3:0]} : value;
+  endfunction
+
+  task automatic cross_ring_top(input bit lock_register, input realtime offset_ns,
+                                inout logic [15:0] lambda, inout logic [15:0] lock);
+    logic [47:0] request;
+    logic [47:0] packet;
+    logic [15:0] address;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] value;
+    int unsigned header_edge;
+    realtime cut;
+    bit acknowledged;
+    bit got;
+
+    address = lock_register ? HOST_LOCK : SOLVER_LAMBDA;
+    old_value = lock_register ? lock : lambda;
+    new_value = ~old_value;
+    header_edge = ring_cycle + 3;
+    request = host_request(1'b1, address, new_value);
+    send_at_edge(request, header_edge);
+    cut = off_clk_edge(ring_edge_time(header_edge) + offset_ns);
+    #(cut - $realtime);
+    acknowledged = host_rx_q.size() != 0;
+    if (acknowledged) begin
+      packet = host_rx_q.pop_front();
+      void'(host_rx_edge_q.pop_front());
+      void'(response_matches(request, packet));
+    end
+    ring_reset_pulse(RING_RESET_CYCLES);
+
+    cross_first_read(address, value, got);
+    if (!got)
+      return;
+    if (acknowledged ? value != top_image(lock_register, new_value)
+                     : value != top_image(lock_register, old_value) && value != top_image(lock_register, new_value))
+      fail($sformatf("ring_rst_n %.2f ns after the header of a write of %h to %h: reads %h, old value %h (acknowledged %0d)",
+                     offset_ns, new_value, address, value, top_image(lock_register, old_value), acknowledged));
+    if (value == top_image(lock_register, new_value)) begin
+      if (lock_register)
+        lock = new_value;
+      else
+        lambda = new_value;
+    end
+    cross_counts[2][acknowledged ? CROSS_ACKNOWLEDGED : value == top_image(lock_register, new_value) ? CROSS_LOST_RAN
+                                                                                                      : CROSS_LOST_NOT_RUN]++;
+    if (lock_register)
+      reg_expect(SOLVER_LAMBDA, lambda);
+    else
+      reg_expect(HOST_LOCK, top_image(1'b1, lock));
+  endtask
+
+  task automatic run_reset_cross();
+    logic [47:0] request;
+    logic [47:0] packet;
+    logic [15:0] lambda;
+    logic [15:0] lock;
+    logic [15:0] pivot;
+    int unsigned read_latency;
+    int unsigned write_latency;
+    int unsigned top_latency;
+    int trials;
+    bit got;
+
+    for (int part = 0; part < 3; part++)
+      for (int i = 0; i < 3; i++)
+        cross_counts[part][i] = 0;
+    cross_judged = 0;
+    video_synthetic = 1'b1;
+    power_on_reset();
+
+    // Undisturbed accesses give the span of each sweep
+    request = host_request(1'b0, lane_address(0, ID), 16'($urandom));
+    timed_access(request, ring_cycle + 3, "read of ID", packet, got);
+    read_latency = host_packet_edge - ring_header_edge;
+    reg_write(lane_address(0, LUT_INDEX), SPARE_INDEX);
+    request = host_request(1'b1, lane_address(0, LUT_B), 16'($urandom));
+    timed_access(request, ring_cycle + 3, "write of LUT_B", packet, got);
+    write_latency = host_packet_edge - ring_header_edge;
+    request = host_request(1'b1, SOLVER_LAMBDA, 16'($urandom));
+    timed_access(request, ring_cycle + 3, "write of SOLVER_LAMBDA", packet, got);
+    top_latency = host_packet_edge - ring_header_edge;
+    $display("response headers %0d edges after the request header for a read of ID, %0d for a write of LUT_B, %0d for a write of SOLVER_LAMBDA",
+             read_latency, write_latency, top_latency);
+
+    // rst_n from the second word of a read of ID to the edge after its response header
+    trials = 0;
+    for (int step = CROSS_STEPS; step < (read_latency + 2) * CROSS_STEPS; step++) begin
+      cross_core_read(step % LANES, CROSS_FIRST_NS + step * CROSS_STEP_NS);
+      trials++;
+    end
+    $display("rst_n into %0d reads of ID: %0d held, %0d outcome unknown, %0d normal responses, %0d judged against a reference",
+             trials, cross_counts[0][CROSS_HELD], cross_counts[0][CROSS_UNKNOWN], cross_counts[0][CROSS_NORMAL],
+             cross_judged);
+    if (cross_counts[0][CROSS_HELD] == 0 || cross_counts[0][CROSS_UNKNOWN] == 0 || cross_counts[0][CROSS_NORMAL] == 0)
+      fail("the rst_n cuts of the reads miss a part of the access");
+    if (cross_judged < trials / 2)
+      fail($sformatf("only %0d of %0d rst_n cuts judged against a reference", cross_judged, trials));
+
+    // ring_rst_n from the header of a LUT_B write to the end of its response
+    trials = 0;
+    for (int step = 0; step < (write_latency + 3) * CROSS_STEPS; step++) begin
+      cross_ring_partition(step % LANES, CROSS_FIRST_NS + step * CROSS_STEP_NS);
+      trials++;
+    end
+    $display("ring_rst_n into %0d LUT_B writes: %0d acknowledged, %0d lost after they ran, %0d lost before",
+             trials, cross_counts[1][CROSS_ACKNOWLEDGED], cross_counts[1][CROSS_LOST_RAN],
+             cross_counts[1][CROSS_LOST_NOT_RUN]);
+    if (cross_counts[1][CROSS_ACKNOWLEDGED] == 0 || cross_counts[1][CROSS_LOST_RAN] == 0
+        || cross_counts[1][CROSS_LOST_NOT_RUN] == 0)
+      fail("the ring_rst_n cuts of the LUT_B writes miss a part of the access");
+
+    // ring_rst_n from the header of a top register write to the end of its response, with
+    // SOLVER_PIVOT as a register that no cut write addresses
+    lambda = 16'($urandom);
+    lock = 16'($urandom);
+    pivot = 16'($urandom);
+    reg_write(SOLVER_LAMBDA, lambda);
+    reg_write(HOST_LOCK, lock);
+    reg_write(SOLVER_PIVOT, pivot);
+    trials = 0;
+    for (int step = 0; step < (top_latency + 3) * CROSS_STEPS; step++) begin
+      cross_ring_top(step % 2 == 1, CROSS_FIRST_NS + step * CROSS_STEP_NS, lambda, lock);
+      trials++;
+    end
+    reg_expect(SOLVER_PIVOT, pivot);
+    $display("ring_rst_n into %0d writes of SOLVER_LAMBDA and HOST_LOCK: %0d acknowledged, %0d lost with the new value, %0d with the old",
+             trials, cross_counts[2][CROSS_ACKNOWLEDGED], cross_counts[2][CROSS_LOST_RAN],
+             cross_counts[2][CROSS_LOST_NOT_RUN]);
+    if (cross_counts[2][CROSS_ACKNOWLEDGED] == 0 || cross_counts[2][CROSS_LOST_RAN] == 0
+        || cross_counts[2][CROSS_LOST_NOT_RUN] == 0)
+      fail("the ring_rst_n cuts of the top register writes miss a part of the access");
   endtask
 
   // Foreign packets, before, around and during the station's own responses

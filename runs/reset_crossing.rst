@@ -71,3 +71,25 @@ With the old crossing the main bench's zero-delay runs cannot show a torn word o
 write: the readers see the asynchronous clear either before or after their edge. The
 checker finds the clear itself. Neither a simulation with delays nor metastability was
 run, and sign-off's ``crossings`` check does not judge reset-domain crossings.
+
+Mutants
+-------
+
+Sign-off's mutation check on the new RTL (coverage and mutants alone) passed its bars
+but left a new survivor, 21: ``u_cdc.capture`` stuck at 1 as the load enable of
+``core_write``, ``core_addr`` and ``core_wdata``. In normal traffic the station holds
+one request at a time, so the copy equals the station's. The ``ring_reset`` run now
+ends with a case that separates them: a first ``LUT_B`` write held in the partition by
+a line with a pixel in every cycle, a second one waiting behind it in ``top_regs``, a
+``ring_rst_n`` pulse into the second, and a ``STATS_X0`` write to the next lane as soon
+as the station samples words again. The contract requires the waiting write to finish
+once at its own lane and the new write to land only on its own register. With the
+mutant the waiting write took the new request's address and data ("register 0010
+reads 0301, expected 0302", "register 0008 reads 0371, expected 012a", BENCH FAIL); the
+real RTL passes (sign-off ``design`` and ``bench``, 15 of 15). The same change fixes the
+run's bookkeeping of response edges after a cut, which was one response behind.
+
+Weaknesses of that case: the dense line is driven from ``tb/top_runs.sv`` beside the
+bench's video driver, which never drives more than 27 valid cycles in 50; its expected
+pixels assume a lane at its reset settings; and the held write's data is not checked,
+since ``SPARE_INDEX`` drops the node.

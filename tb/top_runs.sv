@@ -471,6 +471,7 @@
       acknowledged = 1'b0;
       if (host_rx_q.size() != 0) begin
         packet = host_rx_q.pop_front();
+        void'(host_rx_edge_q.pop_front());
         acknowledged = response_matches(request, packet);
       end
       ring_reset_pulse(RING_RESET_CYCLES);
@@ -489,6 +490,108 @@
       repeat (20) @(negedge ring_clk);
       reg_expect(lane_address(lane, LUT_INDEX), index + 16'd1);
     end
+
+    cut_waiting_write(0);
+    cut_waiting_write(3);
+  endtask
+
+  // A line with a pixel in every clk cycle, which holds a LUT_B write until its end. It is
+  // driven just after the synthetic driver's noise on a lane that has no field, and the
+  // checker expects it unchanged, because the lane keeps its reset settings.
+  localparam int DENSE_WIDTH = 400;
+
+  realtime dense_end_ns;
+
+  task automatic dense_line(input int lane);
+    pixel_t entry;
+    for (int x = 0; x < DENSE_WIDTH; x++) begin
+      @(negedge clk);
+      #1;
+      entry.sample_edge = clk_cycle + 1;
+      entry.data = 30'($urandom);
+      entry.known = 1'b1;
+      entry.sof = x == 0;
+      entry.eol = x == DENSE_WIDTH - 1;
+      entry.eof = entry.eol;
+      entry.field = 1'b0;
+      entry.optional = 1'b0;
+      vin_valid[lane] = 1'b1;
+      vin_data[lane] = entry.data;
+      vin_sof[lane] = entry.sof;
+      vin_eol[lane] = entry.eol;
+      vin_eof[lane] = entry.eof;
+      vin_field[lane] = entry.field;
+      expect_q[lane].push_back(entry);
+      if (entry.sof) begin
+        sof_in_q[lane].push_back(entry.sample_edge);
+        frame_starts[lane]++;
+        frame_start_edge[lane] = entry.sample_edge;
+      end
+    end
+    dense_end_ns = $realtime;
+  endtask
+
+  // A LUT_B write held by a dense line makes a second one to that lane wait at the port,
+  // where ring_rst_n cuts it. The first request after the reset writes STATS_X0 of the next
+  // lane. It must wait until the cut write has run once at its own lane, and only that
+  // register may change.
+  task automatic cut_waiting_write(input int lane);
+    logic [15:0] origin [LANES];
+    logic [15:0] value;
+    logic [47:0] request;
+    logic [47:0] packet;
+    int unsigned header_edge;
+    int unsigned first_edge;
+    int other;
+    realtime cut;
+    bit got;
+
+    other = (lane + 1) % LANES;
+    video_enable = 1'b0;
+    wait_video_idle(4000);
+    for (int l = 0; l < LANES; l++) begin
+      origin[l] = 16'($urandom % 2048);
+      reg_write(lane_address(l, STATS_X0), origin[l]);
+    end
+    reg_write(lane_address(lane, LUT_INDEX), SPARE_INDEX);
+
+    // First write held, second one waiting behind it
+    dense_end_ns = 0.0;
+    fork
+      dense_line(lane);
+    join_none
+    repeat (12) @(negedge clk);
+    reg_write(lane_address(lane, LUT_B), 16'($urandom));
+    header_edge = ring_cycle + 3;
+    request = host_request(1'b1, lane_address(lane, LUT_B), 16'($urandom));
+    send_at_edge(request, header_edge);
+
+    // Cut a cycle after the hand-over, then the first request that the interface allows
+    cut = off_clk_edge(ring_edge_time(header_edge + 5) + RING_PERIOD_NS / 2.0);
+    #(cut - $realtime);
+    if (host_rx_q.size() != 0)
+      fail($sformatf("LUT_B write behind a held one on lane %0d answered before the line ended", lane));
+    ring_reset_pulse(RING_RESET_CYCLES);
+    first_edge = ring_edge_after(ring_release_ns) + 2;
+    if (first_edge < ring_header_edge + 6)
+      first_edge = ring_header_edge + 6;
+    value = ~origin[other] & 16'h07FF;
+    request = host_request(1'b1, lane_address(other, STATS_X0), value);
+    timed_access(request, first_edge, "write behind a cut LUT_B write", packet, got);
+
+    if (got && (dense_end_ns == 0.0 || ring_edge_time(host_packet_edge) < dense_end_ns))
+      fail($sformatf("write behind a cut LUT_B write on lane %0d answered before the line that holds it ended", lane));
+    else if (dense_end_ns < ring_edge_time(first_edge + 3))
+      fail($sformatf("dense line on lane %0d ended before the write behind the cut one came in", lane));
+
+    // Read back once the held writes have had their slot
+    while (dense_end_ns == 0.0)
+      @(negedge clk);
+    repeat (20) @(negedge clk);
+    reg_expect(lane_address(lane, LUT_INDEX), SPARE_INDEX + 16'd2);
+    for (int l = 0; l < LANES; l++)
+      reg_expect(lane_address(l, STATS_X0), l == other ? value : origin[l]);
+    wait_video_idle(4000);
   endtask
 
   // Core reset alone in each clk cycle of a transfer (R2, S5)

@@ -728,17 +728,20 @@ What the host sees:
   the first stage of the station's acknowledge synchroniser has taken the
   acknowledge, the station sends the response with bit 13 of its header set
   (outcome unknown). A read response then carries 0, a write response the write
-  data. The station completes a request two ``ring_clk`` edges after that first
-  stage, so a fall in the last two ``ring_clk`` cycles before that edge still gives
-  the normal response. A response without the flag always carries the right data,
-  because no reset clears the top's read data register. The access may or may not have taken effect before the reset,
-  and the hardware never repeats it. The host decides, for example by reading the
+  data. The access may or may not have taken effect before the reset, and the
+  hardware never repeats it. The host decides, for example by reading the
   register back, because a repeated write is not harmless everywhere: a ``LUT_B``
   write advances ``LUT_INDEX``, and a ``STATS_MEM`` high half uses the held low half,
   which the reset clears.
   The flag can also come on a request that was not executed: the station hands
   a request over for up to two ``ring_clk`` edges after ``rst_n`` falls, while
   the reset is still passing its synchroniser, and such a request is cut at once.
+* The station completes a request two ``ring_clk`` edges after the first stage of
+  its acknowledge synchroniser takes the acknowledge, and drives the response
+  header from the next edge on. A fall of ``rst_n`` in the last two ``ring_clk``
+  cycles before the completion edge therefore still gives the normal response. A
+  response without the flag always carries the right data, because no reset
+  clears the top's read data register.
 * ``ring_rst_n`` loses the request that the station holds and any packet in the
   station. A partition access that had already started in ``clk`` completes, its
   result is discarded, and the next request waits until it is done.

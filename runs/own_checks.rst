@@ -108,6 +108,11 @@ recorded here. The sign-off command's own checks are not in this list.
      - "u_cdc.core_valid changed at 14363.830 ns, off the edges of clk and out of its
        reset" in run ``ring_reset``, 72 such changes of ``ring_idle`` in
        ``core_reset`` and 108 in ``reset_cross``; "crossing: FAIL", exit status 1
+   * - ``scripts/flat_timing.py``, the conditioning shift's groups
+     - top run S's final netlist with the register ``u_mac/term_continue`` renamed
+       (``--modes func --corners slow``)
+     - "3 start registers of the conditioning shift, expected accumulator[37] to [39]
+       and term_continue", "flat timing: FAIL", exit status 1
    * - top bench, run ``busy``
      - sign-off's top mutant 91 (``SOLVER_CYCLES`` bit 16 stuck at 0)
      - "SOLVER_CYCLES gives 3552 cycles from the first eof, the ring polls 69044

@@ -237,7 +237,9 @@ if {$corner eq "slow"} {
 
 # Paths that set the clock
 # The statement of work names the solver's 40-bit accumulate and its conditioning shift, the LUT
-# interpolator, the matrix multipliers and the paths between the levels.
+# interpolator, the matrix multipliers and the paths between the levels. The conditioning shift
+# starts at the accumulator's guard bits and term_continue, which reach the term register and the
+# accumulator's bits below 37 only through the halving select.
 proc registers_matching {pattern} {
   set cells {}
   foreach cell [all_registers -cells] {
@@ -249,20 +251,30 @@ proc registers_matching {pattern} {
 }
 set top_registers [registers_matching {^(?!u_corr[0-3]/)}]
 set partition_registers [registers_matching {^u_corr[0-3]/}]
+set guard_registers [registers_matching {^u_solver/u_engine/u_mac/(accumulator\[3[7-9]\]|term_continue)\$}]
+if {[llength $guard_registers] != 4} {
+  fail "[llength $guard_registers] start registers of the conditioning shift, expected accumulator\[37\] to \[39\] and term_continue"
+}
 foreach {name from to} [list \
-    "solver accumulate" {} [registers_matching {^u_solver/u_engine/u_mac/.*accumulator}] \
-    "solver conditioning shift" {} [registers_matching {^u_solver/u_engine/.*term_shift}] \
-    "LUT interpolator" {} [registers_matching {^u_corr[0-3]/u_lut3d/}] \
-    "matrix multipliers" {} [registers_matching {^u_corr[0-3]/u_matrix/}] \
+    "solver accumulate" all [registers_matching {^u_solver/u_engine/u_mac/.*accumulator}] \
+    "solver conditioning shift to the term" $guard_registers \
+      [registers_matching {^u_solver/u_engine/u_mac/term\[[0-9]+\]\$}] \
+    "solver conditioning shift to the accumulator" $guard_registers \
+      [registers_matching {^u_solver/u_engine/u_mac/accumulator\[([0-9]|[12][0-9]|3[0-6])\]\$}] \
+    "LUT interpolator" all [registers_matching {^u_corr[0-3]/u_lut3d/}] \
+    "matrix multipliers" all [registers_matching {^u_corr[0-3]/u_matrix/}] \
     "top to partitions" $top_registers $partition_registers \
     "partitions to top" $partition_registers $top_registers] {
-  if {[llength $to] == 0} {
+  if {[llength $to] == 0 || [llength $from] == 0} {
     fail "no registers for the paths of the $name"
     continue
   }
+  if {$from ne "all" && [string match "solver conditioning*" $name]} {
+    puts "GROUP $name: from [lsort [lmap cell $from {get_full_name $cell}]], to [llength $to] registers"
+  }
   # Data pins only, so that the reset tree's recovery checks do not stand for the group
   set arguments [list -path_delay max -to [get_pins -of_objects $to -filter "name == D"]]
-  if {[llength $from] > 0} {
+  if {$from ne "all"} {
     lappend arguments -from $from
   }
   set path [lindex [find_timing_paths {*}$arguments] 0]

@@ -274,11 +274,14 @@ switch $step {
     while {[check_antennas] > 0 && $antenna_rounds < 3} {
       incr antenna_rounds
       repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
-      check_placement -verbose
       detailed_route {*}$route_args
       puts "trunks: antenna round $antenna_rounds, [drt::detailed_route_num_drvs] violations in the router's count"
     }
     release_trunks $held
+    # The diodes' placement is checked once the trunks are released, because the held copy's
+    # pin stacks lie over the clock cells as special wiring, which the placement check takes
+    # for blockages (DPL-0010)
+    check_placement -verbose
   }
   check {
     set report $build_dir/reports/$::env(TRUNKS_OUTPUT)_check.rpt

@@ -335,3 +335,39 @@ ZK3 is a trial. Its database comes from the stage run in parts before the patch 
 an ECO of three trunks outside make. A ``make TRUNK_STAGE=1`` run of the whole stage with
 the fix has not been made, nor the top with the stage after its views changed, so the stage
 stays off by default.
+
+Run ZL: the whole stage through make
+------------------------------------
+
+Run ZL is ``make TRUNK_STAGE=1 trunks`` on run ZF's ``6_11_opens.odb``, then ``final``,
+``gds``, ``views`` and ``corr-signoff``, in a worktree beside the release 1.2 rebuild
+(``runs/trunk_stage_zl.txt``, ``runs/signoff_corr_zl.txt``). Its first attempt stopped in
+the hold step: the antenna round placed diodes while the trunks were held, and
+``check_placement`` then failed on 820 cells (DPL-0010, blocked layers), because the held
+copy's pin stacks lie over the clock cells as special wiring. The check now runs once the
+trunks are released (commit ``932a3d1``). With it the stage ran through in one pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Markers in the checker
+   * - route every trunk on Metal4-Metal5 (610 in the router's count)
+     - 823
+   * - hold the 821 trunks, route 279 other nets around them, one antenna round
+     - 271
+   * - route the 120 trunks in markers on Metal4-Metal5, 701 held
+     - 127
+   * - last resort: the 61 trunks still in markers on Metal1-Metal5, 760 held
+     - 0
+
+No net is open, and the partition's sign-off passes with 29 checks (``lock`` reads not
+applicable outside the working copy): setup +0.019 ns, hold +0.032 ns, power 53.5 mW,
+DRC and LVS clean. The trunk rule fails on 24 of 821 trunk nets (run ZF: 158), by
+off-layer Metal2 on 9, off-layer Metal3 on 22, vias Metal2-Metal3 on 9 and Metal3-Metal4
+on 19 (a net can fail more than one way). Whether all 24 are among the last resort's 61
+was not traced.
+
+The stage stays off by default. The top has not been built on run ZL's views, and the
+top trial's last resort (trial RK) did not converge, so ``make TRUNK_STAGE=1 signoff`` has
+not been run.

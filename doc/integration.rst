@@ -57,8 +57,8 @@ because it took the worst of ``scan_en``'s two clocks (``clk`` 2.767 ns against
 ``ring_clk`` 4.003 ns of setup at the slow corner, ``runs/handoff_summary_zf_n.txt``).
 Matched by clock, it wrote all three views from copies of top run N's data and
 moved 1702 values at each corner, setup by 0.02 to 0.41 ns and hold by 0.04 to
-0.34 ns (``runs/top_views_derate.rst``). The release 1.1 rebuild wrote them for
-top run R (``runs/handoff_summary_zf_r.txt``).
+0.34 ns (``runs/top_views_derate.rst``). The release 1.2 rebuild wrote them for
+top run S (``runs/handoff_summary_zf_s.txt``).
 Run by ``flow/top_views.tcl`` on the partition's tree database (4_cts, commit
 ``8ec3231``) in place of a top, the correction moved all 297 input values, setup by
 0.04 to 0.20 ns and hold by 0.11 to 0.15 ns. A value that the paths without derates
@@ -277,25 +277,26 @@ The kit characterises its SRAMs' fast corner at -55 C, against -40 C for the
 cells. The kit's own cell Liberty (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/``)
 is a newer revision and reads the paths slower, so the chip should time
 ``cmc_top`` with the platform's copy or allow for the difference. Flat timing
-over release 1.1 (run ZF with top run R, ``flat_timing.py`` and
-``flat_timing.py --cell-liberty kit``, ``runs/flat_timing_kit_r.txt``) gives these
+over release 1.2 (run ZF with top run S, ``flat_timing.py`` and
+``flat_timing.py --cell-liberty kit``, ``runs/flat_timing_kit_s.txt``) gives these
 figures in ``func`` at the slow corner:
 
 .. csv-table::
    :header: "Paths", "Platform's copy (ns)", "Kit's Liberty (ns)"
 
-   "worst setup, whole design", "+0.022", "-0.231 on 301 endpoints"
+   "worst setup, whole design", "+0.022", "-0.231 on 298 endpoints"
    "worst setup, fresh", "+0.298", "+0.054"
-   "solver accumulate", "+0.639", "+0.435"
-   "solver conditioning shift", "+1.312", "+1.161"
+   "solver accumulate", "+0.377", "+0.151"
+   "solver conditioning shift into the term", "+0.673", "+0.524"
+   "solver conditioning shift into the accumulator", "+0.390", "+0.171"
    "LUT interpolator", "+0.022", "-0.231"
    "matrix multipliers", "+0.159", "-0.114"
-   "top to partitions", "+0.344", "+0.246"
-   "partitions to top", "+0.477", "+0.343"
-   "hold, fast corner", "+0.037", "+0.001"
+   "top to partitions", "+0.258", "+0.167"
+   "partitions to top", "+1.053", "+0.843"
+   "hold, fast corner", "+0.031", "+0.001"
 
 The kit's file reads the partitions' LUT and matrix paths about 0.25 ns slower
-and the paths between the levels about 0.1 ns slower. Hold still holds with
+and the paths between the levels 0.1 to 0.2 ns slower. Hold still holds with
 1 ps to spare.
 
 Known limits
@@ -307,12 +308,12 @@ The current list is kept in the status section of ``README.md`` and in
 * ``scan_en`` is timed against half the 40 ns shift period. Its tree in the top
   takes about 3 ns from the port to the partitions' pins, so ``scan_en`` must
   not change within one functional period of a capture edge.
-* Flat timing over release 1.1 (run ZF with top run R) meets setup with
+* Flat timing over release 1.2 (run ZF with top run S) meets setup with
   0.022 ns to spare, on the partition's LUT interpolator. With the kit's own
   cell Liberty the partition's paths miss by up to 0.231 ns (the table above).
 * The clock trunk rule of the 15-year service grade is missed on 158 of the
-  partition's 821 trunk nets (run ZF) and on 238 of the top's 456 (top run R),
-  so release 1.1 is not signed off (:doc:`release`). Skew and clock pin slew
+  partition's 821 trunk nets (run ZF) and on 188 of the top's 377 (top run S),
+  so release 1.2 is not signed off (:doc:`release`). Skew and clock pin slew
   meet their limits at both levels.
 * The top's timing model gives ``scan_out[0]`` to ``scan_out[7]`` a
   clock-to-output that changes between sessions on the same inputs

@@ -399,6 +399,17 @@ macros.
      - as run ZF
      -
      - :doc:`trunk_hold_zj`, ``signoff_corr_zk3.txt``
+   * - ZL
+     - run ZF's ``6_11_opens.odb`` through ``make TRUNK_STAGE=1 trunks`` (the whole stage in
+       one pass), ``final``, ``gds``, ``views`` and ``corr-signoff``
+     - +0.019 (sign-off)
+     - 0
+     - +0.032 fast (sign-off)
+     - 0
+     - 0 (checker), no open net; SIGNOFF PASS, 29 checks; trunk rule 24 of 821 fail
+     - as run ZF
+     -
+     - :doc:`trunk_hold_zj`, ``trunk_stage_zl.txt``, ``signoff_corr_zl.txt``
 
 Top runs
 --------
@@ -576,6 +587,16 @@ extracted. Run A's route was made on run L's views and finished on run P's.
      - 0
      - 0; SIGNOFF PASS, plain and ``--release``; trunk rule 238 of 456 fail; flat skew 0.422 ns
      - :doc:`rebuild_zf_r`, ``signoff_top_r.txt``, ``signoff_top_r_release.txt``
+   * - S
+     - release 1.2 rebuild on run ZF (repeated), with the crossing's reset change (commit
+       ``c22e6c1``); first sign-off failed ``record`` on the figures of top run R, then
+       ``--record``
+     - +0.112 (sign-off); flat +0.022 in the partition
+     - 0
+     - +0.031 fast (sign-off)
+     - 0
+     - 0; SIGNOFF PASS, 31 checks; trunk rule 188 of 377 fail; flat skew 0.431 ns
+     - :doc:`rebuild_zf_s`, ``signoff_top_s.txt``
    * - RK
      - trial: top run R's ``5_opens6.odb`` through the trunk stage's steps outside make, up to the
        first last resort (its later steps spun and were stopped)
@@ -612,8 +633,11 @@ output of partition 0's own reset synchroniser. The core release sweep added to
 ``core_reset`` checks the ring side's synchroniser of the core reset
 (``u_cdc.u_core_reset_ring``). A scratch bench build with that synchroniser
 bypassed fails the sweep in 8 of its 16 trials (answers two ring edges early),
-but sign-off's mutant 19 passes it. The rows below give each top survivor as the
-report names it.
+but sign-off's mutant 19 passes it. The crossing's reset change (commit ``c22e6c1``)
+moved the top's draw: a check of coverage and mutants on it listed top 21 as a new
+survivor, which the ``ring_reset`` run now catches (commit ``e7569c9``,
+``runs/reset_crossing.rst``), and top run S's sign-off lists 19 and 104 only (29 of 30,
+19 of 20). The rows below give each top survivor as the report names it.
 
 .. list-table::
    :header-rows: 1

@@ -15,16 +15,16 @@ cmc_corr,timed_endpoints,40620
 cmc_corr,wire_length_um,1.89151e+06
 cmc_top,bench_latency_cycles,15
 cmc_top,bench_solve_cycles,19993
-cmc_top,cell_area_um2,626215
+cmc_top,cell_area_um2,620158
 cmc_top,core_area_um2,9.70367e+06
 cmc_top,die_area_um2,1.0034e+07
-cmc_top,excepted_endpoints,552
+cmc_top,excepted_endpoints,548
 cmc_top,exceptions,20
-cmc_top,hold_slack_ns,0.056496
+cmc_top,hold_slack_ns,0.030762
 cmc_top,max_delays_ns,30.872
 cmc_top,period_ns,7.272
-cmc_top,power_mw,260.757
-cmc_top,setup_slack_ns,0.069791
-cmc_top,synth_cells,21451
-cmc_top,timed_endpoints,30690
-cmc_top,wire_length_um,3.93431e+06
+cmc_top,power_mw,260.055
+cmc_top,setup_slack_ns,0.112475
+cmc_top,synth_cells,21457
+cmc_top,timed_endpoints,30702
+cmc_top,wire_length_um,3.77308e+06

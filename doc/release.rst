@@ -1,5 +1,42 @@
+Releases
+========
+
+Release 1.2
+-----------
+
+Release 1.2 carries the reset change of the ring-to-core crossing (commit ``c22e6c1``):
+each side of ``top_cdc`` now sees the other side's reset through a two-flop synchroniser
+and clears its handshake at its own clock edge, and the interface contract gives the new
+flag window after ``rst_n`` falls (``runs/reset_crossing.rst``). The change touches only the
+top, so the partition is run ZF again, with the same sign-off figures, and the top is top
+run S, rebuilt on run ZF's views from an empty ``build/`` (``runs/rebuild_zf_s.rst``). The
+rebuild was made in the working copy in three make commands, the last at commit
+``e7aef94``, and not in one pass from a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run``
+     - ``signoff run --release``
+   * - ``cmc_corr``, run ZF
+     - SIGNOFF PASS, 30 checks (``runs/signoff_corr_zf_rebuild_s.txt``)
+     - SIGNOFF PASS, 30 checks (``runs/signoff_corr_zf_rebuild_s_release.txt``)
+   * - ``cmc_top``, top run S
+     - SIGNOFF PASS, 30 checks, with ``--record`` after the first run failed only
+       ``record`` on top run R's figures; setup +0.112 ns, hold +0.031 ns
+       (``runs/signoff_top_s.txt``)
+     - SIGNOFF PASS, 31 checks, ``record`` among them (``runs/signoff_top_s_release.txt``)
+
+Release 1.2 is not signed off. Both levels pass ``signoff``, and every own check passes
+but the clock trunk rule, which fails on 158 of the partition's 821 trunk nets and on 188
+of the top's 377 (``runs/own_checks_zf_s.txt``). The flow's trunk stage, off by default,
+took the partition to 24 of 821 in run ZL with sign-off passing, but no top has been
+built on it (``runs/trunk_hold_zj.rst``). Flat timing passes 8 of 8 sessions and names
+the solver's conditioning shift by its own paths since commit ``f4983b3``.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 is the rebuild of both levels by ``make signoff`` in a clean clone of commit
 ``59f99cb``, in one pass with no stop (``runs/rebuild_zf_r.rst``). Its partition is run ZF,
@@ -133,15 +170,18 @@ The other known limits for integration are listed in :doc:`integration`.
 Rebuilding
 ----------
 
-Either release is rebuilt from the committed files with the tools that the README
-names and the IHP SG13G2 kit in ``$PDK_ROOT``, release 1.1 from commit
-``59f99cb`` and release 1.0 from ``88071dc``::
+Each release is rebuilt from the committed files with the tools that the README
+names and the IHP SG13G2 kit in ``$PDK_ROOT``, release 1.2 from commit ``932a3d1``
+(whose stages' inputs are those of ``e7aef94``, with the own checks of ``f4983b3``),
+release 1.1 from ``59f99cb`` and release 1.0 from ``88071dc``::
 
-    git checkout 59f99cb
+    git checkout 932a3d1
     make -j 2 NUM_THREADS=7 TOP_SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record signoff
 
 On this 15-core machine release 1.0 took 4.0 hours (``runs/rebuild_zb_m_times.txt``),
-and release 1.1 took 3.5 hours, 2.3 of them to the top's GDS (``runs/rebuild_zf_r_times.txt``).
+release 1.1 took 3.5 hours, 2.3 of them to the top's GDS (``runs/rebuild_zf_r_times.txt``),
+and release 1.2's three make commands 2.9 hours to the end of the top's first sign-off
+(``runs/rebuild_zf_s_times.txt``).
 It writes both levels' layouts, the sign-off reports into ``build/signoff/``, the
 own checks' logs into ``build/own_checks/`` and the hand-off views and reports
 into ``build/handoff/`` (:doc:`integration`). ``make signoff`` ends with a

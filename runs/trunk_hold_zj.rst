@@ -365,8 +365,10 @@ No net is open, and the partition's sign-off passes with 29 checks (``lock`` rea
 applicable outside the working copy): setup +0.019 ns, hold +0.032 ns, power 53.5 mW,
 DRC and LVS clean. The trunk rule fails on 24 of 821 trunk nets (run ZF: 158), by
 off-layer Metal2 on 9, off-layer Metal3 on 22, vias Metal2-Metal3 on 9 and Metal3-Metal4
-on 19 (a net can fail more than one way). Whether all 24 are among the last resort's 61
-was not traced.
+on 19 (a net can fail more than one way). All 24 are among the nets of the 127 markers
+that sent 61 trunks to the last resort (their names compared with the marker report
+``6_12_trunks_work_c1_check.rpt``), so every trunk that the stage keeps on Metal4 and
+Metal5 passes the rule.
 
 The stage stays off by default. The top has not been built on run ZL's views, and the
 top trial's last resort (trial RK) did not converge, so ``make TRUNK_STAGE=1 signoff`` has

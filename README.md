@@ -176,8 +176,9 @@ What is open besides the rows above:
   (found in trial ZI); no cleanup pass ran in top runs N, Q, R or S
 - the trunk stage (off by default): run ZL passes the partition's sign-off, but the two
   Metal4 spacings of run ZK that were not traced one by one stay untraced, the patch
-  reader's guard (FLW-76) has not been seen failing, whether run ZL's 24 failing trunks are
-  all from the last resort was not traced, no top has been built on run ZL's views, and on
+  reader's guard (FLW-76) has not been seen failing, run ZL's 24 failing trunks are all
+  among those that the last resort routed on every layer, no top has been built on run
+  ZL's views, and on
   top run R's database (trial RK) one trunk kept 2 Metal4 markers within itself through
   three last resorts (`runs/trunk_hold_zj.rst`)
 - the ECO rounds: each of the partition's five and the top's first five still repairs

@@ -336,6 +336,28 @@ The worst, 37,944 cycles, is 42% of the 89,629 cycles of one field's vertical
 blanking. The partitions answer promptly in blanking, because the statistics unit
 leaves the macro free.
 
+The second frame of each row takes 225 cycles more per input than the first. The
+running equations are valid from the second frame on, so the write-back reads each
+word 0xC0 + e, a low half from the macro and the held high half, 15 cycles a word.
+The top bench's ``foreign`` run measures the same step on a quiet one-patch solve of
+input 0, whose chart has too few neutral patches and fails after the write-back, with
+no ring access to that partition while it runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Running equations
+     - ``SOLVER_CYCLES``
+   * - fresh, the first solve after reset
+     - 616
+   * - valid
+     - 841
+
+The run compares both counts exactly with these figures, which were measured on the
+RTL. A change of the solver's requests or of the port's timing therefore fails the
+run, and the figures here change with the design. The check shows that the count
+moved, not which request moved it.
+
 Measured in unit simulation against a partition model that answers in 1 to
 ``L`` cycles and refuses a request one cycle in four, when the partition still
 held 17 knots (the solver reads the count from ``ID``, so 9 knots take fewer

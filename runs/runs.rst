@@ -677,6 +677,19 @@ survivor, which the ``ring_reset`` run now catches (commit ``e7569c9``,
        queued for 69,090 cycles, and ``SOLVER_CYCLES`` is checked against the
        ring polls, which the mutant's count misses by about 65,536. The run adds 518 us of
        simulation, about 2.3 s of bench time
+   * - top, outside sign-off's draw: rtl/solver_sequencer.sv:400: ``if (step[0])`` made
+       ``if (step[1])`` in ``UPDATE_READ``
+     - the write-back reads the low half of each valid entry 0xC0 + e a third time before
+       the update. The data are unchanged. A quiet solve of one input with valid running
+       equations takes 135 cycles more, 9 an entry, and the ``workload`` program's longest
+       busy period 19,993 to 21,010 cycles
+     - caught by run ``foreign``, whose quiet one-patch solve with valid running equations
+       must take the 841 cycles of ``doc/solver.rst`` and takes 976 with the fault; every
+       run passed it before that check (``runs/solver_fault_400.txt``). The check compares
+       counts measured on the RTL, so it shows that the count moved, not which request
+       moved it. At the ring the fault shows only as a ``STATS_MEM`` access that waits
+       through the update for the solver's next access after its low half, which the
+       contract allows
    * - top 104: rtl/solver_sequencer.sv:417: the case match for 'if (completed)
        begin' stuck at 1 as the condition of 'if (completed) begin', in the logic
        of u_solver.u_sequencer.valid

@@ -1630,8 +1630,19 @@
   localparam int RACE_LAST = 24;
   localparam int RACE_SPAN = RACE_LAST - RACE_FIRST + 1;
 
+  // Two quiet solves of the same one-patch frame on lane 0, whose eof comes long after the
+  // ring's read of ID is done, so no ring access meets the solve: the first after reset, with
+  // the running equations not yet valid, and one after the sweep, with them valid, which adds
+  // the write-back's read of each word 0xC0 + e as a low half and a high half. Their
+  // SOLVER_CYCLES are the figures of doc/solver.rst, measured on the RTL, and the run compares
+  // them exactly: a change of the solver's requests or of the port's timing moves them.
+  localparam int QUIET_OFFSET = RACE_LAST + 30;
+  localparam int unsigned QUIET_FRESH_CYCLES = 616;
+  localparam int unsigned QUIET_VALID_CYCLES = 841;
+
   task automatic run_port_sharing();
     int unsigned warm;
+    int unsigned settled;
     int unsigned ring_had [RACE_SPAN];
     int unsigned solver_had [RACE_SPAN];
     int tie;
@@ -1649,7 +1660,7 @@
     reg_write(SOLVER_CTRL, 16'h0001);
 
     // The first solve after reset starts the running equations afresh and takes longer
-    port_race(RACE_LAST + 30, 1'b0, warm);
+    port_race(QUIET_OFFSET, 1'b0, warm);
 
     // Each offset twice, first with the ring and then with the solver as the last owner
     ties = 0;
@@ -1686,6 +1697,16 @@
       $display("port race: tie at offset %0d of %0d to %0d, solve of %0d cycles after the ring had the port, %0d after the solver",
                RACE_FIRST + tie, RACE_FIRST, RACE_LAST, ring_had[tie], solver_had[tie]);
     end
+
+    port_race(QUIET_OFFSET, 1'b0, settled);
+    $display("quiet solve: %0d cycles with the running equations fresh, %0d with them valid",
+             warm, settled);
+    if (warm != QUIET_FRESH_CYCLES)
+      fail($sformatf("quiet solve with the running equations fresh took %0d cycles, expected %0d",
+                     warm, QUIET_FRESH_CYCLES));
+    if (settled != QUIET_VALID_CYCLES)
+      fail($sformatf("quiet solve with the running equations valid took %0d cycles, expected %0d",
+                     settled, QUIET_VALID_CYCLES));
 
     reg_write(SOLVER_CTRL, 16'h0000);
     video_flat = 1'b0;

@@ -137,8 +137,10 @@ What is closed:
   handling of the ring-to-core crossing (commit `c22e6c1`, `runs/reset_crossing.rst`)
 - benches of both levels (partition 12 runs, top 11 runs) passing on the RTL, the top's
   with short statistics segments, a core-reset release sweep, a solver busy period
-  over 2^16 cycles (commit `7ae93bb`) and each reset alone cut into reads and writes at
-  13 offsets a `ring_clk` cycle (run `reset_cross`)
+  over 2^16 cycles (commit `7ae93bb`), each reset alone cut into reads and writes at
+  13 offsets a `ring_clk` cycle (run `reset_cross`), and two quiet one-patch solves whose
+  `SOLVER_CYCLES` must equal the counts in `doc/solver.rst` (run `foreign`, added after
+  release 1.2; `runs/solver_fault_400.txt`)
 - the flow of both levels from synthesis to GDS, views and sign-off; `make signoff` ran
   through release 1.0 (run ZB and top run M) and release 1.1 (run ZF and top run R)
   without a stop, and built release 1.2 (run ZF and top run S) in three make commands
@@ -163,6 +165,10 @@ What is open besides the rows above:
   a clock-to-output that changes between sessions on the same inputs (at the slow corner
   `scan_out[7]` reads -2.002 ns in most sessions and -0.008 ns in some,
   `runs/top_views_derate.rst`)
+- the quiet solve check of run `foreign` compares counts measured on the RTL (616 and 841
+  cycles), so it shows that a solve's timing moved, not which request moved it; it passes
+  on the RTL in `signoff run --only design,bench` and in CI, and has not yet run in
+  `gatesim`, since release 1.2's sign-off ran the bench before the check was added
 - the reset tests of the crossing (`runs/reset_crossing.rst`): they run without delays, so
   neither a torn word nor metastability is simulated, and the crossing check finds the
   asynchronous change itself; run `core_reset` accepts the response header two or three

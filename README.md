@@ -56,8 +56,8 @@ What passes:
   checks (`runs/handoff_summary_zf_s.txt`). Its summary gives the top's verdict as FAIL,
   from the first top sign-off in `build/signoff/cmc_top`, and `make signoff` ended with a
   non-zero status for that reason and the trunk rule.
-- CI (`make ci`) on a clean clone with an empty HOME, commit `932a3d1`: 8 of 8 steps pass
-  (`runs/ci_runs.txt`). The commits after it change only records and documents.
+- CI (`make ci`) on a clean clone with an empty HOME, commit `496be22`, which adds the quiet
+  solve check of the top bench after release 1.2: 8 of 8 steps pass (`runs/ci_runs.txt`).
 
 What does not pass (the row of `signoff/pending`):
 
